@@ -12,6 +12,9 @@ RTL_FILES_anatase_bcd = $(sort $(filter-out $(RTL_DIR)/bcd_clock_gate.sv,$(wildc
 RTL_FILES_bcd_slice := $(filter-out $(RTL_DIR)/bcd_clock_gate.sv,$(filter $(RTL_DIR)/%,$(shell python3 -c \
 	"import json; print(' '.join(json.load(open('designs/bcd_slice.json'))['files']))")))
 CELL_FILES := flow/cells/bcd_clock_gate.v flow/cells/blackboxes.v
+views_in = $(1)/bcd_slice.lef $(1)/bcd_slice_ss.lib $(1)/bcd_slice_tt.lib $(1)/bcd_slice_ff.lib
+SLICE_EARLY_DIR := build/slice_early
+SLICE_VIEW_DIR ?= build/bcd_slice
 SLICE_VIEWS := build/bcd_slice/bcd_slice.lef build/bcd_slice/bcd_slice_ss.lib build/bcd_slice/bcd_slice_tt.lib \
 	build/bcd_slice/bcd_slice_ff.lib build/bcd_slice/final.gds
 OPENROAD := openroad -no_init -threads 4 -exit
@@ -38,7 +41,7 @@ endef
 define run_stage
 	@echo "$(1) $(2)"
 	@start=$$(date +%s); \
-	if LEVEL=$(1) OUT_DIR=build/$(1) SLICE_DIR=build/bcd_slice $(OPENROAD) flow/scripts/$(2).tcl \
+	if LEVEL=$(1) OUT_DIR=build/$(1) SLICE_DIR=$(3) $(OPENROAD) flow/scripts/$(2).tcl \
 		> build/$(1)/$(2).log 2>&1; then \
 		echo "$(2) $$(( $$(date +%s) - start )) s" >> build/$(1)/runtimes.txt; \
 	else \
@@ -70,34 +73,41 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
 # PLACEMENT STAGES
-# level, stage, output, previous output, own inputs
+# level, stage, output, previous output, own inputs, slice view folder (top only)
 define stage_rules
-build/$(1)/$(2).sum: FORCE build/$(1)/$(4) $(if $(filter anatase_bcd,$(1)),$(SLICE_VIEWS))
+build/$(1)/$(2).sum: FORCE build/$(1)/$(4) $(if $(filter anatase_bcd,$(1)),$(call views_in,$(6)))
 	$$(call hash_inputs,build/$(1)/$(4) flow/scripts/setup.tcl flow/scripts/$(2).tcl constraints/$(1).func.sdc \
-		$(5) $(if $(filter anatase_bcd,$(1)),$(SLICE_VIEWS)))
+		$(5) $(if $(filter anatase_bcd,$(1)),$(call views_in,$(6))))
 
 build/$(1)/$(3): build/$(1)/$(2).sum
-	$$(call run_stage,$(1),$(2))
+	$$(call run_stage,$(1),$(2),$(6))
 endef
 
+# The top places against the slice's placement views (ideal clocks; its abstract is the same LEF as
+# the routed slice's) and builds its clock tree and routes against SLICE_VIEW_DIR: the routed
+# slice's views by default, or build/slice_prov, written from the slice's global route, to start
+# the top's tree before the slice is routed.
 define level_rules
-$(call stage_rules,$(1),floorplan,floorplan.odb,synth.v,flow/$(1)/floorplan.tcl flow/$(1)/pin_order.tcl)
-$(call stage_rules,$(1),pdn,pdn.odb,floorplan.odb,flow/$(1)/pdn_grid.tcl)
-$(call stage_rules,$(1),scan,scan.odb,pdn.odb,)
-$(call stage_rules,$(1),global_place,global_place.odb,scan.odb,)
-$(call stage_rules,$(1),stitch,stitch.odb,global_place.odb,)
-$(call stage_rules,$(1),resize,resize.odb,stitch.odb,)
-$(call stage_rules,$(1),detail_place,detail_place.odb,resize.odb,)
-$(call stage_rules,$(1),repair_timing,placed.odb,detail_place.odb,)
-$(call stage_rules,$(1),report,placed.def,placed.odb,)
-$(call stage_rules,$(1),cts,cts.odb,placed.odb,flow/scripts/corners.tcl)
-$(call stage_rules,$(1),global_route,global_route.odb,cts.odb,flow/scripts/corners.tcl)
-$(call stage_rules,$(1),detail_route,detail_route.odb,global_route.odb,flow/scripts/corners.tcl)
-$(call stage_rules,$(1),eco,eco.odb,detail_route.odb,flow/scripts/corners.tcl)
-$(call stage_rules,$(1),finish,final.odb,eco.odb,flow/scripts/corners.tcl)
+$(call stage_rules,$(1),floorplan,floorplan.odb,synth.v,flow/$(1)/floorplan.tcl flow/$(1)/pin_order.tcl,$(SLICE_EARLY_DIR))
+$(call stage_rules,$(1),pdn,pdn.odb,floorplan.odb,flow/$(1)/pdn_grid.tcl,$(SLICE_EARLY_DIR))
+$(call stage_rules,$(1),scan,scan.odb,pdn.odb,,$(SLICE_EARLY_DIR))
+$(call stage_rules,$(1),global_place,global_place.odb,scan.odb,,$(SLICE_EARLY_DIR))
+$(call stage_rules,$(1),stitch,stitch.odb,global_place.odb,,$(SLICE_EARLY_DIR))
+$(call stage_rules,$(1),resize,resize.odb,stitch.odb,,$(SLICE_EARLY_DIR))
+$(call stage_rules,$(1),detail_place,detail_place.odb,resize.odb,,$(SLICE_EARLY_DIR))
+$(call stage_rules,$(1),repair_timing,placed.odb,detail_place.odb,,$(SLICE_EARLY_DIR))
+$(call stage_rules,$(1),report,placed.def,placed.odb,,$(SLICE_EARLY_DIR))
+$(call stage_rules,$(1),cts,cts.odb,placed.odb,flow/scripts/corners.tcl $(wildcard flow/$(1)/clock_trunk.tcl),$(SLICE_VIEW_DIR))
+$(call stage_rules,$(1),global_route,global_route.odb,cts.odb,flow/scripts/corners.tcl,$(SLICE_VIEW_DIR))
+$(call stage_rules,$(1),detail_route,detail_route.odb,global_route.odb,flow/scripts/corners.tcl,$(SLICE_VIEW_DIR))
+$(call stage_rules,$(1),eco,eco.odb,detail_route.odb,flow/scripts/corners.tcl flow/scripts/extract.tcl,$(SLICE_VIEW_DIR))
+$(call stage_rules,$(1),finish,final.odb,eco.odb,flow/scripts/corners.tcl,$(SLICE_VIEW_DIR))
 
-build/$(1)/final.gds: build/$(1)/final.odb flow/scripts/gds.sh
+build/$(1)/final.gds: build/$(1)/final.odb flow/scripts/gds.sh $(if $(filter anatase_bcd,$(1)),$(SLICE_VIEWS))
 	@echo "$(1) gds"
+	$(if $(filter anatase_bcd,$(1)),@for dir in $(SLICE_EARLY_DIR) $(SLICE_VIEW_DIR); do \
+		cmp -s $$$$dir/bcd_slice.lef build/bcd_slice/bcd_slice.lef || \
+		{ echo "$$$$dir/bcd_slice.lef differs from the routed slice's abstract"; exit 1; }; done)
 	@start=$$$$(date +%s); \
 	if flow/scripts/gds.sh $(1) > build/$(1)/gds.log 2>&1; then \
 		echo "gds $$$$(( $$$$(date +%s) - start )) s" >> build/$(1)/runtimes.txt; \
@@ -164,6 +174,23 @@ build/bcd_slice/bcd_slice_ff.lib &: build/bcd_slice/views.sum
 	done
 
 abstract-bcd_slice: $(SLICE_VIEWS)
+
+# Early slice views for the top: from the placed slice (ideal clocks) and from its global route.
+# folder, VIEW_STAGE, database and its other inputs
+define early_view_rules
+$(1)/views.sum: FORCE $(3)
+	$$(call hash_inputs,$(3) flow/scripts/views.tcl constraints/bcd_slice.func.sdc)
+
+$(call views_in,$(1)) &: $(1)/views.sum
+	@echo "bcd_slice views from $(2)"
+	@for corner in ss tt ff; do \
+		VIEW_CORNER=$$$$corner VIEW_STAGE=$(2) VIEW_DIR=$(1) LEVEL=bcd_slice OUT_DIR=build/bcd_slice \
+			$$(OPENROAD) flow/scripts/views.tcl > $(1)/views_$$$$corner.log 2>&1 || \
+			{ tail -20 $(1)/views_$$$$corner.log; exit 1; }; \
+	done
+endef
+$(eval $(call early_view_rules,$(SLICE_EARLY_DIR),placed,build/bcd_slice/placed.odb))
+$(eval $(call early_view_rules,build/slice_prov,global_route,build/bcd_slice/global_route.odb))
 
 # LEVEL SHORTHANDS
 synth floorplan pdn scan global_place resize detail_place place report check-targets cts global_route \

@@ -94,8 +94,9 @@ taps with 4,509 um2 of macros (8,620 um2), so the core holds 15,963 um2. The cor
 113.94 um (2,593 sites by 422 rows, 54.0% at the start of placement), with a 1.08 um margin to the
 die on every side, which makes the die 142.18 by 116.10 um.
 
-- The twelve data macros stand in four bank columns of three (64.8 um), flush with the top of the
-  core. Banks 0 and 1 face the west channel, banks 2 and 3 the east one, MY on the channel's west
+- The twelve data macros stand in four bank columns of three (65.76 um, with 0.48 um between
+  stacked macros, so that the ``read_data[0]`` pin at a macro's lower edge keeps its M4 spacing to
+  the macro below), flush with the top of the core. Banks 0 and 1 face the west channel, banks 2 and 3 the east one, MY on the channel's west
   and R0 on its east, so every macro's pins face its channel. The outer columns touch the core's
   sides and the two inner columns stand back to back. Their origins sit on the 0.048 um M4 pitch,
   so their M4 pins lie on tracks.
@@ -133,8 +134,11 @@ the south edge below their columns. The order is in ``flow/anatase_bcd/pin_order
 Power grid
 ----------
 
-In the slice, M1 and M2 rails follow the rows, M5 straps (0.12 um, 5.4 um pitch) cross the macros'
-M4 supply strips, and M6 straps (0.288 um, 5.4 um pitch) are the supply pins. At the top the
+In the slice, M1 and M2 rails follow the rows, M5 straps (0.12 um, 5.4 um pitch) run over the
+core, and M6 straps (0.288 um, 5.4 um pitch) are the supply pins. Over each SRAM and its 1.08 um
+halo a macro grid puts the M5 straps at 1.08 um, each with vias down to the macro's M4 supply
+strips and up to the M6 straps that cross it. At the core's pitch a tag macro drew its current
+through a single M5 to M6 crossing. At the top the
 rails, M5 (2.7 um pitch) and M6 serve the top's own cells, an M8 and M9 mesh (1.6 um straps,
 10.8 um per rail) covers the die, and M7 straps (0.544 um, 10.8 um pitch) stack down to the top's
 M6 and, through a grid of their own placed alike in every slice, to each slice's M6 pins. The M6
@@ -167,15 +171,41 @@ Clock tree and routing
 ----------------------
 
 The tree is built from BUFx12 with clock wires estimated on M5 (19 ohm/um) and leaf clusters of at
-most 20 um and 16 sinks, so that no leaf crosses a macro column. The macros' clock pins are taken
-off the clock before the tree and hung on it afterwards, each from a tap of its own chosen by
-estimated arrival and distance: an SRAM near the registers' mean arrival, a slice early by its
-view's insertion delay. Setup and hold are repaired at SS and FF after the tree with the SDC read
-again, so that port budgets follow the built tree, and again on the global route's estimate,
-each time followed by legalization and an incremental reroute. Clock nets route on M4 and above,
-signals from M2. The detailed router stops after 12 iterations. ``eco.tcl`` repairs the routed
-database against its own extraction where a corner misses, and ``finish.tcl`` places fill of both
-threshold flavours and writes the hand-off database, DEF, netlist, SPEF and SDC.
+most 20 um and 16 sinks, so that no leaf crosses a macro column. A leaf buffer that the builder
+leaves more than 15 um from the centre of its registers is then moved there with its dummy loads:
+one such buffer stood 70 um from its nine registers, whose clock pins read 117 ps of slew at SS on
+the global route, against sign-off's 60 ps at TT.
+
+The macros' clock pins are taken off the clock before the tree and hung on it afterwards:
+
+- Slice: each SRAM gets a BUFx12 beside its clock pin. Its four best taps on the ungated tree, by
+  an estimate of 35 ps for the buffer and 0.6 ps/um of wire, are tried in turn with the arrival
+  measured, and the one nearest the registers' mean is kept.
+- Top: the slices' pins get a trunk of their own (``flow/anatase_bcd/clock_trunk.tcl``) along the
+  spine's middle from the west clock port: a BUFx12 every 80 um at most, one at each column, and a
+  tap beside each slice's pin. Each column's target is the mean arrival of the top's registers
+  within 75 um of it less the mean arrival at the slice's registers, which the slice's views write
+  beside the model (``bcd_slice_ss.latency``). The trunk's stages take about 45 ps each at SS, so
+  a chain of BUFx4 between the port and the register tree's root first delays the top's registers
+  until no column is late, and a chain ahead of each column's buffer then delays the early
+  columns to their target.
+
+Setup and hold are repaired at SS and FF after the tree with the SDC read again, so that port
+budgets follow the built tree, and again on the global route's estimate, each time followed by
+legalization and an incremental reroute. Clock nets route on M4 and above, signals from M2. The
+detailed router stops after 12 iterations.
+
+``eco.tcl`` reads the routed database with a SPEF that ``extract.tcl`` writes in a session of its
+own, since extraction drops the router's minimum-area patches from the database that it reads. It
+repairs slew and capacitance, then setup, then hold with 10 ps to spare, with the placed cells
+locked, and routes again only the nets of new or resized cells. ``finish.tcl`` places fill of both
+threshold flavours and writes the hand-off database, DEF and netlists before it extracts the SPEF.
+
+The top starts before the slice is routed. Its placement stages read slice views written from the
+placed slice (``build/slice_early``, ideal clocks; the LEF is the same as the routed slice's,
+which the top's GDS step checks). Its stages from the clock tree on read the views in
+``SLICE_VIEW_DIR``: the routed slice's by default, or ``build/slice_prov``, written from the
+slice's global route with the placement estimate, to start the top's tree early.
 
 Checks
 ------

@@ -37,7 +37,10 @@ if {[llength $data_macros] != 12 || [llength $tag_macros] != 2} {
 set data_master [[ord::get_db] findMaster fakeram7_128x64]
 set data_width [ord::dbu_to_microns [$data_master getWidth]]
 set data_height [ord::dbu_to_microns [$data_master getHeight]]
-set column_height [expr {3 * $data_height}]
+# A gap of ten M4 pitches between stacked macros keeps the read_data[0] pin at a macro's lower edge
+# clear of the macro below it (8 M4 spacings that the router could not mend in run R05).
+set macro_gap 0.48
+set column_height [expr {3 * $data_height + 2 * $macro_gap}]
 # The macros' M4 pins sit on the M4 tracks when their origin is on the 0.048 um track pitch.
 set m4_pitch 0.048
 set column_bottom [expr {floor(($core_top - $column_height) / $m4_pitch + 1e-6) * $m4_pitch}]
@@ -55,7 +58,7 @@ foreach name $data_macros {
   set bank [expr {$index / 3}]
   set row [expr {$index % 3}]
   place_macro -macro_name $name \
-    -location [list [lindex $column_left $bank] [expr {$column_bottom + $row * $data_height}]] \
+    -location [list [lindex $column_left $bank] [expr {$column_bottom + $row * ($data_height + $macro_gap)}]] \
     -orientation [lindex $column_orient $bank]
   incr index
 }

@@ -16,7 +16,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRID
-# The core's M5 straps cross the SRAMs' M4 supply strips and drop vias onto them.
+# Over the SRAMs the M5 straps stand five times as dense as in the core, so that each M4 supply
+# strip of a macro gets a via every 1.08 um and many paths up to the core's M6 straps. At the core's
+# 5.4 um pitch a tag macro drew its current through one M5 to M6 crossing and dropped 2.77% (R05).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_128x64 fakeram7_64x28} \
   -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

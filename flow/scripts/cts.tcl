@@ -26,7 +26,8 @@ foreach inst [$block getInsts] {
 
 # The slice's insertion delay is its view's max_clock_tree_path at SS.
 set macro_insertion 0.0
-set buffer_delay 25.0
+# A tree buffer beside an SRAM and the SRAM's clock pin: about 35 ps at SS, measured at this stage.
+set buffer_delay 35.0
 if {$level ne "bcd_slice"} {
   set view [open $::env(SLICE_DIR)/bcd_slice_ss.lib]
   set text [read $view]
@@ -34,8 +35,6 @@ if {$level ne "bcd_slice"} {
   if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> macro_insertion]} {
     error "no max_clock_tree_path in the slice view"
   }
-  # A tree buffer driving a slice's clock pin and its wire measured about 60 ps.
-  set buffer_delay 60.0
 }
 puts [format "macro clock pins: %d, insertion %.1f ps" [llength $macro_clock_pins] $macro_insertion]
 
@@ -48,79 +47,178 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
   -sink_clustering_enable -sink_clustering_max_diameter 20 -sink_clustering_size 16 \
   -obstruction_aware -repair_clock_nets
 
-# SRAMS ON THE REGISTER TREE
-# Each SRAM gets a tree buffer of its own beside its clock pin, fed from the net of the ungated tree
-# whose arrival, plus that buffer and the wire to it, best matches the registers' mean latency at SS.
-# Nearer nets are preferred, and a net feeds two SRAMs at most. Hung on the leaf nets instead, the
-# SRAMs arrived 70 to 250 ps after the registers, because the channels hold only gated registers and
-# the nearest ungated leaf was up to 87 um away. The wire term (0.6 ps/um) counts the extra load on
-# the feeding net too: at 0.1 ps/um the SRAMs came out 47 ps late on average.
+# LEAF BUFFERS AT THEIR SINKS
+# The tree builder can leave a leaf buffer far from the registers it drives: in one slice run a
+# carry_clk leaf buffer stood 70 um from its nine registers, next to its dummy load, and their clock
+# pins read 117 ps of slew at SS on the global route, against 60 ps at TT in sign-off. A leaf
+# buffer more than 15 um from the centre of its registers is moved there with its dummy loads, and
+# legalized with the repair below.
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} {
+      lappend loads $inst
+      continue
+    }
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set sinks 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr sinks
+  }
+  if {!$sinks} {
+    continue
+  }
+  set centre_x [expr {int($sum_x / $sinks)}]
+  set centre_y [expr {int($sum_y / $sinks)}]
+  lassign [[$driver getInst] getLocation] x y
+  if {(abs($x - $centre_x) + abs($y - $centre_y)) / $microns > 15.0} {
+    foreach inst [concat [list [$driver getInst]] $loads] {
+      $inst setLocation $centre_x $centre_y
+    }
+    incr moved
+  }
+}
+puts "leaf buffers moved to their registers: $moved"
+detailed_placement
+
+# CLOCK ARRIVAL AT SS, IN PS
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack -max
 set register_mean [mean_clock_arrival clk_tex ss]
+proc pin_arrival {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set vertex [lindex [[sta::find_pin $name] vertices] 0]
+  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk_tex ss] * 1e12}]
+}
+proc update_arrivals {} {
+  estimate_parasitics -placement
+  sta::worst_slack -max
+}
+set tree_master [[ord::get_db] findMaster $tree_buffer]
+proc add_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return [list $buffer $net]
+}
 
-set taps {}
-set nets [list [$block findNet clk_tex]]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    set vertex [lindex [[sta::find_pin [[$driver getInst] getName]/Y] vertices] 0]
-    set arrival [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk_tex ss] * 1e12}]
-    lappend taps [list $net $arrival {*}[lrange [$driver getAvgXY] 1 2]]
-  }
-  foreach sink [$net getITerms] {
-    set inst [$sink getInst]
-    if {[$sink getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
+if {$level eq "bcd_slice"} {
+  # SRAMS ON THE REGISTER TREE
+  # Each SRAM gets a tree buffer of its own beside its clock pin, fed from the net of the ungated tree
+  # whose arrival, plus that buffer and the wire to it, best matches the registers' mean latency at
+  # SS. Nearer nets are preferred, and a net feeds two SRAMs at most. Hung on the leaf nets instead,
+  # the SRAMs arrived 70 to 250 ps after the registers, because the channels hold only gated
+  # registers and the nearest ungated leaf was up to 87 um away. The wire term (0.6 ps/um) counts the
+  # extra load on the feeding net too.
+  set taps {}
+  set nets [list [$block findNet clk_tex]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set driver [$net getFirstOutput]
     if {$driver ne "NULL"} {
-      lappend taps [list $net $arrival {*}[lrange [$sink getAvgXY] 1 2]]
+      set vertex [lindex [[sta::find_pin [[$driver getInst] getName]/Y] vertices] 0]
+      set arrival [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk_tex ss] * 1e12}]
+      lappend taps [list $net $arrival {*}[lrange [$driver getAvgXY] 1 2]]
     }
-    foreach out [$inst getITerms] {
-      if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
-        lappend nets [$out getNet]
+    foreach sink [$net getITerms] {
+      set inst [$sink getInst]
+      if {[$sink getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {$driver ne "NULL"} {
+        lappend taps [list $net $arrival {*}[lrange [$sink getAvgXY] 1 2]]
+      }
+      foreach out [$inst getITerms] {
+        if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
       }
     }
   }
-}
 
-set wire_delay 0.6
-set distance_weight 0.3
-set microns [expr {double([$block getDbUnitsPerMicron])}]
-set tree_master [[ord::get_db] findMaster $tree_buffer]
-set count 0
-set fed {}
-foreach pin $macro_clock_pins {
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best_cost ""
-  foreach tap $taps {
-    lassign $tap net arrival x y
-    if {[dict exists $fed $net] && [dict get $fed $net] >= 2} {
-      continue
+  # Each SRAM's tap is chosen by trial: its four best nets by the estimate (35 ps for the buffer,
+  # 0.6 ps/um of wire) are tried in turn with the arrival measured, and the one that lands nearest
+  # the registers' mean is kept. With 25 ps assumed and no trial, every SRAM was clocked 80 to 130
+  # ps after its registers (run R05). With 85 ps and one correction from the first measurement, the
+  # SRAMs still spread from 78 ps early to 89 ps late, since a tap's own arrival moves with the load
+  # that it takes on.
+  set wire_delay 0.6
+  set distance_weight 0.3
+  set trials 4
+  set fed {}
+  set count 0
+  foreach pin $macro_clock_pins {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set ranked {}
+    foreach tap $taps {
+      lassign $tap net arrival x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $microns}]
+      set estimate [expr {$arrival + $buffer_delay + $wire_delay * $distance}]
+      lappend ranked [list [expr {abs($estimate - $register_mean) + $distance_weight * $distance}] $net]
     }
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $microns}]
-    set estimate [expr {$arrival + $buffer_delay + $wire_delay * $distance}]
-    set cost [expr {abs($estimate + $macro_insertion - $register_mean) + $distance_weight * $distance}]
-    if {$best_cost eq "" || $cost < $best_cost} {
-      lassign [list $cost $net $estimate $distance] best_cost best_net best_estimate best_distance
+    set candidates {}
+    foreach entry [lsort -real -index 0 $ranked] {
+      set net [lindex $entry 1]
+      if {$net in $candidates || ([dict exists $fed $net] && [dict get $fed $net] >= 2)} {
+        continue
+      }
+      lappend candidates $net
+      if {[llength $candidates] == $trials} {
+        break
+      }
     }
+    lassign [add_buffer clkbuf_macro_$count $tree_master $pin_x $pin_y] buffer out_net
+    $pin connect $out_net
+    set input [$buffer findITerm A]
+    set best {}
+    foreach net $candidates {
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $net
+      update_arrivals
+      set error [expr {[pin_arrival $pin] - $register_mean}]
+      if {![llength $best] || abs($error) < abs([lindex $best 0])} {
+        set best [list $error $net]
+      }
+    }
+    lassign $best error net
+    $input disconnect
+    $input connect $net
+    dict incr fed $net
+    puts [format "%s/%s from %s: %+.1f ps from the registers' mean of %.1f" \
+      [[$pin getInst] getName] [[$pin getMTerm] getName] [$net getName] $error $register_mean]
+    incr count
   }
-  dict incr fed $best_net
-  set buffer [odb::dbInst_create $block $tree_master clkbuf_macro_$count]
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_macro_$count]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best_net
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  puts [format "%s/%s from %s, %.1f um, about %.0f ps against %.0f" [[$pin getInst] getName] \
-    [[$pin getMTerm] getName] [$best_net getName] $best_distance [expr {$best_estimate + $macro_insertion}] \
-    $register_mean]
-  incr count
+  update_arrivals
+} else {
+  source flow/$level/clock_trunk.tcl
 }
 global_connect
 

@@ -1,45 +1,57 @@
 source [file join [file dirname [info script]] corners.tcl]
 set_thread_count 8
 
+# EXTRACTED TIMING
+# The routed database is extracted in a session of its own and read here as SPEF, since extraction
+# drops the router's minimum-area patches from the database that it reads.
+exec env EXTRACT_STAGE=detail_route openroad -no_init -threads 8 -exit \
+  [file join [file dirname [info script]] extract.tcl] > $out_dir/eco_extract.log 2>@1
 set ::clock_tree_built 1
 load_stage detail_route
 set block [ord::get_db_block]
-
-# EXTRACTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner {ss ff} {
+  read_spef -corner $corner $out_dir/detail_route.spef
+}
 report_corners "routed, extracted"
 
 # REPAIR
-# The routed database is repaired against its own extraction, only where a corner misses. Cells
-# that were already placed are locked, so that only new and resized cells move in legalization.
-set worst 0.0
-foreach corner {ss ff} {
-  set worst [expr {min($worst, [sta::worst_slack -max -scene $corner], [sta::worst_slack -min -scene $corner])}]
+# The routed database is repaired against its own extraction: slew and capacitance first, then
+# setup, then hold with 10 ps to spare, since hold inside a block read 4 to 6 ps worse in flat
+# timing than alone. Cells that were already placed are locked, so that only new and resized cells
+# move in legalization, and only their nets are routed again.
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend placed $inst
+  }
 }
-if {$worst < 0.0} {
-  set placed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend placed $inst
-    }
-  }
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
 
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 5 -repair_tns 100
-  repair_timing -hold -hold_margin 5
-  detailed_placement
-  foreach inst $placed {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+if {[catch {repair_timing -hold -hold_margin 10} message]} {
+  puts "eco: hold repair stopped: $message"
+}
+detailed_placement
+foreach inst $placed {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
   }
-
+}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    incr changed
+  }
+}
+puts "eco: $changed new or resized cells"
+if {$changed} {
   # Nets on a new or resized cell lose their wires and are routed again.
   set touched 0
   foreach inst [$block getInsts] {
@@ -61,8 +73,8 @@ if {$worst < 0.0} {
   set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
   # Few iterations, since the violations left by the main route stay where they are.
   detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1 -droute_end_iter 4
-
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  global_route -end_incremental
 }
-report_corners "after the ECO, extracted"
+# The finish stage extracts the result and reports its slack.
 write_db $out_dir/eco.odb
