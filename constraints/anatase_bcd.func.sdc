@@ -55,11 +55,11 @@ for {set bit 0} {$bit < 71} {incr bit} {
   lappend texture_scan_in "scan_in\[$bit\]"
   lappend texture_scan_out "scan_out\[$bit\]"
 }
-set texture_test_inputs [get_ports [concat rst_tex_n scan_en $texture_scan_in]]
+set texture_test_inputs [get_ports [concat scan_en $texture_scan_in]]
 set_input_delay {*}$texture -max $texture_test $texture_test_inputs
 set_input_delay {*}$texture -min 0 $texture_test_inputs
-set_input_delay {*}$fabric -max $fabric_test [get_ports {rst_fab_n scan_in[71]}]
-set_input_delay {*}$fabric -min 0 [get_ports {rst_fab_n scan_in[71]}]
+set_input_delay {*}$fabric -max $fabric_test [get_ports {scan_in[71]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[71]}]
 set_output_delay {*}$texture -max $texture_test [get_ports $texture_scan_out]
 set_output_delay {*}$texture -min 0 [get_ports $texture_scan_out]
 set_output_delay {*}$fabric -max $fabric_test [get_ports {scan_out[71]}]
@@ -68,6 +68,14 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[71]}]
 # RESET PINS
 # Both resets assert asynchronously at the pins and enter through two-flop synchronizers, so their
 # first stage is bounded in delay and has no hold requirement.
+# Their outside delay counts from the clock edge at the port, with no reference register, because
+# the bound counts from the port and ignores clock latency. Counted from the register nearest the
+# mean arrival, the texture reset's 300 ps began about 775 ps after the edge on the built tree and
+# could not meet the 1 ns bound.
+set_input_delay -clock clk_tex -max 300 [get_ports rst_tex_n]
+set_input_delay -clock clk_tex -min 0 [get_ports rst_tex_n]
+set_input_delay -clock clk_fab -max 750 [get_ports rst_fab_n]
+set_input_delay -clock clk_fab -min 0 [get_ports rst_fab_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_tex_n rst_fab_n}]
 set_false_path -hold -from [get_ports {rst_tex_n rst_fab_n}]
 

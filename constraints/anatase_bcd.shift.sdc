@@ -22,7 +22,7 @@ set texture [at_mean_arrival clk_tex]
 set fabric [at_mean_arrival clk_fab]
 set test_share [expr {0.3 * 10000}]
 
-set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready rst_fab_n scan_in[71]}]
+set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready scan_in[71]}]
 set fabric_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp scan_out[71]}]
 set texture_scan_in {}
 set texture_scan_out {}
@@ -30,7 +30,7 @@ for {set bit 0} {$bit < 71} {incr bit} {
   lappend texture_scan_in "scan_in\[$bit\]"
   lappend texture_scan_out "scan_out\[$bit\]"
 }
-set texture_inputs [get_ports [concat rst_tex_n scan_en req*_valid req*_addr* req*_format* req*_pos* miss*_ready fill*_valid fill*_data* $texture_scan_in]]
+set texture_inputs [get_ports [concat scan_en req*_valid req*_addr* req*_format* req*_pos* miss*_ready fill*_valid fill*_data* $texture_scan_in]]
 set texture_outputs [get_ports [concat req*_ready txl* miss*_valid miss*_addr* fill*_ready $texture_scan_out]]
 
 set_input_delay {*}$texture -max $test_share $texture_inputs
@@ -45,6 +45,14 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 # RESET PINS
 # Both resets assert asynchronously at the pins and enter through two-flop synchronizers, so their
 # first stage is bounded in delay and has no hold requirement.
+# Their outside delay counts from the clock edge at the port, with no reference register, because
+# the bound counts from the port and ignores clock latency. Counted from the register nearest the
+# mean arrival, the texture reset's 300 ps began about 775 ps after the edge on the built tree and
+# could not meet the 1 ns bound.
+set_input_delay -clock clk_tex -max 300 [get_ports rst_tex_n]
+set_input_delay -clock clk_tex -min 0 [get_ports rst_tex_n]
+set_input_delay -clock clk_fab -max 750 [get_ports rst_fab_n]
+set_input_delay -clock clk_fab -min 0 [get_ports rst_fab_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_tex_n rst_fab_n}]
 set_false_path -hold -from [get_ports {rst_tex_n rst_fab_n}]
 

@@ -26,8 +26,14 @@ write_verilog $out_dir/final.v
 write_verilog -include_pwr_gnd $out_dir/final_pg.v
 
 # EXTRACTED TIMING
+# The SPEF is read back for each corner: reported straight from the extraction, the fast corner
+# carried no wire parasitics (a slice read -33.7 ps of hold at FF that its SPEF puts at +7.4).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/final.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $out_dir/final.spef
+}
 read_sdc constraints/$level.func.sdc
 choose_cells
 report_corners "after detailed route, extracted"
@@ -46,5 +52,4 @@ foreach corner {ss ff} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 tee -file $report -append -quiet {report_design_area}
 
-write_spef $out_dir/final.spef
 write_sdc -no_timestamp $out_dir/final.sdc
