@@ -55,12 +55,13 @@ build/$(1)/synth.sum: FORCE
 	$$(call hash_inputs,$$(RTL_FILES_$(1)) $$(CELL_FILES) flow/scripts/synth.tcl)
 
 # Yosys caches merged Liberty files under TMPDIR, keyed without their order, so a shared cache
-# can hand back a library merged in another order. Each level keeps its own.
+# can hand back a library merged in another order. Each level keeps its own. Its ABC process waits
+# forever at the first mapping when TERM is unset or dumb, as in a clean environment, so TERM is set.
 build/$(1)/synth.v: build/$(1)/synth.sum
 	@echo "$(1) synth"
 	@mkdir -p build/$(1)/tmp
 	@start=$$$$(date +%s); \
-	if TMPDIR=$$(abspath build/$(1)/tmp) LEVEL=$(1) OUT_DIR=build/$(1) CLOCK_PERIOD=1000 \
+	if TERM=xterm TMPDIR=$$(abspath build/$(1)/tmp) LEVEL=$(1) OUT_DIR=build/$(1) CLOCK_PERIOD=1000 \
 		RTL_FILES="$$(RTL_FILES_$(1))" CELL_FILES="$$(CELL_FILES)" yosys -c flow/scripts/synth.tcl \
 		> build/$(1)/synth.log 2>&1; then \
 		echo "synth $$$$(( $$$$(date +%s) - start )) s" > build/$(1)/runtimes.txt; \

@@ -33,8 +33,10 @@ estimate_parasitics -global_routing
 report_corners "after design repair"
 
 repair_timing -setup -setup_margin 10 -repair_tns 100
-# A hold repair that runs out of buffers (RSZ-0060) leaves its misses to the later stages.
-if {[catch {repair_timing -hold -hold_margin 15} message]} {
+# A hold repair that runs out of buffers (RSZ-0060) leaves its misses to the later stages. At the
+# top, hold repair on the routing estimate ran 45 minutes without ending its first pass over 2,884
+# endpoints (run R08), so the top's hold is left to the ECO stage, which repairs on the extraction.
+if {$level eq "bcd_slice" && [catch {repair_timing -hold -hold_margin 15} message]} {
   puts "global_route: hold repair stopped: $message"
 }
 global_route -start_incremental
