@@ -89,3 +89,13 @@ slices).
      - not run
      - 139,592
      - 112781e / ce96a21, by hand on provisional slice views
+   * - `R07 <r07_slice_second_pass.rst>`_
+     - ``bcd_slice``
+     - GDS, views and ``signoff run`` (from an empty build folder)
+     - +16.6 in ``signoff run`` (+8.6 at global route)
+     - 0
+     - +7.4 at FF in ``signoff run``
+     - 0
+     - 0 (router), drc passes
+     - 9,428
+     - 112781e / 2a250f6, finish report of 05dee60

@@ -118,7 +118,12 @@ Sign-off
 
 Routing, drc, lvs, slack, clocks, electrical and record failed only because their pending rows of
 R05 no longer had anything to cover (``nothing fails under the pending row``); those rows are
-removed. The record check wrote ``runs/signoff.csv`` (14 figures), which the next run compares.
+removed. The record check wrote ``runs/signoff.csv`` (14 figures). With the pending file updated, a
+second full run on the same GDS (``signoff run signoff/bcd_slice.toml -j 6``, 20 minutes beside the
+top's detailed route) compared them and ended::
+
+    SIGNOFF OPEN bcd_slice (not signed off): 26 passed; open: rtl, ir; not applicable: frozen,
+    antenna, rebuilt, levels, goals, faults
 
 .. list-table::
    :header-rows: 1

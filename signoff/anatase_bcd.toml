@@ -1,5 +1,7 @@
 include = ["signoff/anatase_bcd.limits.toml", "signoff/anatase_bcd.sources.toml"]
 design = "designs/anatase_bcd.json"
+# The flat top holds eight slices, about 270,000 cells: every tool gets three times its time-out.
+patience = 3
 
 [files]
 synth = "build/anatase_bcd/synth.v"
