@@ -33,7 +33,11 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# The top's setup misses lie in the response merge's depth, which repair on the global route left at
+# -68 ps after ten minutes (run R08), so the top's ECO repairs slew and hold only.
+if {$level eq "bcd_slice"} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+}
 if {[catch {repair_timing -hold -hold_margin 10} message]} {
   puts "eco: hold repair stopped: $message"
 }
