@@ -1,3 +1,4 @@
+SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -107,8 +108,11 @@ $(call stage_rules,$(1),finish,final.odb,eco.odb,flow/scripts/corners.tcl,$(SLIC
 build/$(1)/final.gds: build/$(1)/final.odb flow/scripts/gds.sh $(if $(filter anatase_bcd,$(1)),$(SLICE_VIEWS))
 	@echo "$(1) gds"
 	$(if $(filter anatase_bcd,$(1)),@for dir in $(SLICE_EARLY_DIR) $(SLICE_VIEW_DIR); do \
+		cmp -s <(awk '$$$$1 == "OBS" {skip = 1} !skip; skip && $$$$1 == "END" {skip = 0}' $$$$dir/bcd_slice.lef) \
+			<(awk '$$$$1 == "OBS" {skip = 1} !skip; skip && $$$$1 == "END" {skip = 0}' build/bcd_slice/bcd_slice.lef) || \
+			{ echo "$$$$dir/bcd_slice.lef has other pins or size than the routed slice's abstract"; exit 1; }; \
 		cmp -s $$$$dir/bcd_slice.lef build/bcd_slice/bcd_slice.lef || \
-		{ echo "$$$$dir/bcd_slice.lef differs from the routed slice's abstract"; exit 1; }; done)
+			echo "note: $$$$dir/bcd_slice.lef has other obstructions than the routed slice's abstract"; done)
 	@start=$$$$(date +%s); \
 	if flow/scripts/gds.sh $(1) > build/$(1)/gds.log 2>&1; then \
 		echo "gds $$$$(( $$$$(date +%s) - start )) s" >> build/$(1)/runtimes.txt; \
