@@ -192,13 +192,15 @@ The macros' clock pins are taken off the clock before the tree and hung on it af
 
 Setup and hold are repaired at SS and FF after the tree with the SDC read again, so that port
 budgets follow the built tree, and again on the global route's estimate, each time followed by
-legalization and an incremental reroute. Clock nets route on M4 and above, signals from M2. The
+legalization and an incremental reroute. At the top, hold is not repaired on the global route's
+estimate, where the repair ran 45 minutes without ending its first pass, but on the extraction in
+the ECO stage. Clock nets route on M4 and above, signals from M2. The
 detailed router stops after 12 iterations.
 
 ``eco.tcl`` reads the routed database with a SPEF that ``extract.tcl`` writes in a session of its
 own, since extraction drops the router's minimum-area patches from the database that it reads. It
-repairs slew and capacitance, then setup, then hold with 10 ps to spare, with the placed cells
-locked, and routes again only the nets of new or resized cells. ``finish.tcl`` places fill of both
+repairs slew and capacitance, then setup (in the slice only), then hold with 10 ps to spare, with
+the placed cells locked, and routes again only the nets of new or resized cells. ``finish.tcl`` places fill of both
 threshold flavours and writes the hand-off database, DEF and netlists before it extracts the SPEF.
 
 The top starts before the slice is routed. Its placement stages read slice views written from the
