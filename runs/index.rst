@@ -99,3 +99,13 @@ slices).
      - 0 (router), drc passes
      - 9,428
      - 112781e / 2a250f6, finish report of 05dee60
+   * - `R08 <r08_top_second_pass.rst>`_
+     - ``anatase_bcd``
+     - detailed route (ECO, GDS and sign-off not reached when recorded)
+     - -68.3 at global route
+     - -21,740 at global route
+     - -92.6 at FF, global route (left to the ECO)
+     - 0
+     - 96 after the router's fourth pass
+     - 139,325
+     - 112781e / flow of 2a250f6 with the reset SDC of 05dee60, slice views from R07's global route

@@ -15,27 +15,26 @@ is a hardened partition placed eight times under the top `anatase_bcd`.
 
 ## Targets and results
 
-The design is not signed off. The RTL is frozen at commit 112781e. The slice has been routed to
-GDS with its views at SS, TT and FF (run record R05, flow at commit ce96a21). The top has been
-placed and globally routed on provisional slice views (R06); its detailed route, GDS and sign-off
-were not reached in this pass. Bench figures are from the testbench at commit f24acd2.
+The design is not signed off. The RTL is frozen at commit 112781e. The slice has been built from
+an empty build folder to GDS and its views, with every sign-off check passing but the rtl and ir
+checks (run record R07). The top has been rebuilt through its clock tree, global route and detailed route on the slice's early views, with the slices clocked by a trunk of their own (R08); its ECO, GDS and sign-off were not reached when this was written. Bench figures are from the testbench at commit f24acd2.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | hit latency, west request register to east texel register | at most 12 cycles | 7 cycles | bench `workload` |
 | sustained conflict-free hits | 1 request per port per cycle | 1.0 | bench `workload` |
 | BC6H and BC7 decode, reserved modes included | bit-exact | 512 vectors in every slice, decoder unit bench at 4, 3 and 2 lanes | bench `modes`, `tests/decoder` |
-| `clk_tex` setup at SS, 30 ps uncertainty, 5% OCV | 1.0 GHz | slice: +11.7 ps in `signoff run`; top: -230.8 ps at global route | R05, R06 |
-| hold at SS and FF | no violation | slice: -12.8 ps at FF in `signoff run` (6 scan endpoints); top: -233.0 ps at global route | R05, R06 |
-| slice cells | about 27,000 planned | 27,452 synthesized (LANES = 3) | R01 |
-| top cells of its own | 17,000 planned | 28,074 synthesized | R01 |
+| `clk_tex` setup at SS, 30 ps uncertainty, 5% OCV | 1.0 GHz | slice: +16.6 ps in `signoff run`; top: -68.3 ps at global route, on response-merge paths (RTL depth) | R07, R08 |
+| hold at SS and FF | no violation | slice: +7.4 ps at FF in `signoff run`; top: -92.6 ps at FF at global route, left to the ECO stage | R07, R08 |
+| slice cells | about 27,000 planned | 27,564 synthesized (LANES = 3) | R07 |
+| top cells of its own | 17,000 planned | 28,105 synthesized | R08 |
 | slice starting utilization | 54% | 54.0% (frozen outline 142.18 x 116.10 um, 16,507 um2) | R05 |
-| outline | near 2:1 | 638.73 x 328.55 um (1.94:1, 209,855 um2) | R06 |
-| plain channels between slices | at most 12 um | 10 um | R06 |
-| SLVT share | at most 28% of cells | slice 0.6% routed, top 0.1% placed | R05, R06 |
-| routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 (8 router violations); top globally routed on M2 to M7, no overflow | R05, R06 |
-| scan | full scan, chains by domain | slice 8 chains of 525 flops, shift simulation passes on the routed netlist; top 8 chains | R05, R06 |
-| static IR drop | at most 2% per rail (0.5% slice, 1.5% top) | slice 2.77% (17.4 mV at a tag macro) in `signoff run`; top 8.8 mV (1.4%) in a scratch run only | R05, specification |
+| outline | near 2:1 | 638.73 x 328.55 um (1.94:1, 209,855 um2) | R08 |
+| plain channels between slices | at most 12 um | 10 um | R08 |
+| SLVT share | at most 28% of cells | slice 0.4% routed; top 2.4% at global route, 0.7% overall | R07, R08 |
+| routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top globally routed on M2 to M7 with no overflow; detailed route at 96 violations after 4 passes | R07, R08 |
+| scan | full scan, chains by domain | slice 8 chains of 525 flops, shift simulation passes on the routed netlist; top 7 `clk_tex` chains and 1 `clk_fab` chain stitched; shift simulation not run on a routed top | R07, R08 |
+| static IR drop | at most 2% per rail (0.5% slice, 1.5% top) | slice 1.91% (12 mV at a tag macro) in `signoff run`; top not run | R07, R08 |
 
 ## Status
 
@@ -48,17 +47,22 @@ Closed:
   lines and branches at the top and 26 of 30 mutants caught (both in CI)
 - the four-state simulation in Icarus (in CI), the scan shift simulation, flat timing and the
   target checks, each seen to fail on a bad input
-- the slice routed to GDS with its views, every flow stage in the Makefile (`make signoff`)
+- the slice from synthesis to GDS and views by `make`, routed with no violation; its `signoff run`
+  passes setup, hold, clocks, electrical, routing, drc and lvs (R07)
 
 Open:
-- slice: `signoff run` fails rtl, routing, ir, drc, lvs, slack (hold -12.8 ps at FF), clocks,
-  electrical and record, each listed in `signoff/pending` (R05); the SRAMs are clocked 80 to
-  130 ps after their registers, the ECO's reroute is not incremental, and stacked macros abut
-- top: the clock tree does not yet give the slices an early branch of their own, so setup and hold
-  miss by about 230 ps; detailed routing, GDS, `signoff run`, flat timing and the IR sum
+- slice: the rtl check pairs registers wrongly, because synthesis names the decoder's `comp`
+  registers `comp[0..2][0..67]` where the RTL has `comp[0..11][0..16]`; IR drop is 1.91% against
+  the slice's 0.5% at a tag macro. Both are in `signoff/pending` (R07).
+- top (R08): the response merge behind each slice's `rsp_valid` is 17 cells and 785 ps deep and
+  misses setup by 68 ps at global route, which needs an RTL change; the fill and texel port
+  registers spread 182 and 133 ps from the clock mean against 50 ps; hold is left to the ECO
+  stage; ECO, GDS, `signoff run`, flat timing, the top's scan shift and the IR sum were not reached
+- the top places and routes against slice abstracts whose obstructions end 0.55 um short of the
+  routed slice's at its north edge; the top's GDS step checks that pins and size agree and notes the
+  difference, and only the top's DRC on the merged GDS can clear it
 - the slice's M6 supply pins must be written as one shape per landing for the top's IR figure
   to hold
-
 ## Use
 
 | command | what it does |
@@ -66,6 +70,7 @@ Open:
 | `make test` | the landing checks, run by `.ci/run` |
 | `make place-bcd_slice`, `make place-anatase_bcd` | synthesis to the placed database, stage by stage under `build/` |
 | `make abstract-bcd_slice`, `make gds-anatase_bcd` | each level to GDS, the slice with its LEF and Liberty at SS, TT and FF |
+| `make gds-anatase_bcd SLICE_VIEW_DIR=build/slice_prov` | the top's tree and routing on views written from the slice's global route, to start before the slice is routed (run R08) |
 | `make signoff` | both levels to GDS, `signoff run` at each level, then the scan shift, four-state, flat timing and target checks |
 | `make model` | the two Murphi models, outside CI |
 
