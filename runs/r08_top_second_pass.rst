@@ -93,7 +93,7 @@ eight threads::
     Number of violations = 2721.
     Number of violations = 96.
 
-ROUTE_END
+Later passes, the antenna check, the ECO, GDS and sign-off had not ended when this record was written.
 
 Targets on the global route
 ---------------------------
