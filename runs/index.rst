@@ -106,6 +106,6 @@ slices).
      - -21,740 at global route
      - -92.6 at FF, global route (left to the ECO)
      - 0
-     - 96 after the router's fourth pass
+     - 0 (router, seventh pass)
      - 139,325
      - 112781e / flow of 2a250f6 with the reset SDC of 05dee60, slice views from R07's global route

@@ -92,8 +92,15 @@ eight threads::
     Number of violations = 3454.
     Number of violations = 2721.
     Number of violations = 96.
+    Number of violations = 10.
+    Number of violations = 10.
+    Number of violations = 0.
 
-Later passes, the antenna check, the ECO, GDS and sign-off had not ended when this record was written.
+It reached no violation in its seventh pass, after 2 hours 2 minutes (stage 7,553 s), with 1,192 mm
+of wire and no antenna violation. Most of the first pass's markers were end-of-line keep-outs and
+shorts on M2 and M3 in the spine, where 9,085 hold buffers of the tree stage stand.
+
+The ECO, GDS and sign-off had not ended when this record was written.
 
 Targets on the global route
 ---------------------------

@@ -17,7 +17,7 @@ is a hardened partition placed eight times under the top `anatase_bcd`.
 
 The design is not signed off. The RTL is frozen at commit 112781e. The slice has been built from
 an empty build folder to GDS and its views, with every sign-off check passing but the rtl and ir
-checks (run record R07). The top has been rebuilt through its clock tree, global route and detailed route on the slice's early views, with the slices clocked by a trunk of their own (R08); its ECO, GDS and sign-off were not reached when this was written. Bench figures are from the testbench at commit f24acd2.
+checks (run record R07). The top has been rebuilt through its clock tree, global route and a clean detailed route on the slice's early views, with the slices clocked by a trunk of their own (R08); its ECO, GDS and sign-off were not reached when this was written. Bench figures are from the testbench at commit f24acd2.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -32,7 +32,7 @@ checks (run record R07). The top has been rebuilt through its clock tree, global
 | outline | near 2:1 | 638.73 x 328.55 um (1.94:1, 209,855 um2) | R08 |
 | plain channels between slices | at most 12 um | 10 um | R08 |
 | SLVT share | at most 28% of cells | slice 0.4% routed; top 2.4% at global route, 0.7% overall | R07, R08 |
-| routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top globally routed on M2 to M7 with no overflow; detailed route at 96 violations after 4 passes | R07, R08 |
+| routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top globally routed on M2 to M7 with no overflow; routed with no violation and no antenna violation | R07, R08 |
 | scan | full scan, chains by domain | slice 8 chains of 525 flops, shift simulation passes on the routed netlist; top 7 `clk_tex` chains and 1 `clk_fab` chain stitched; shift simulation not run on a routed top | R07, R08 |
 | static IR drop | at most 2% per rail (0.5% slice, 1.5% top) | slice 1.91% (12 mV at a tag macro) in `signoff run`; top not run | R07, R08 |
 
