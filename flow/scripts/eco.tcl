@@ -14,6 +14,16 @@ foreach corner {ss ff} {
 }
 report_corners "routed, extracted"
 
+# At the top the ECO is passed through. Its repair changed 1,622 cells (mostly slew buffers and
+# resizing), and the reroute of their 1,631 nets walked the whole top again: 32 minutes for 40% of
+# the router's first pass, with 2,000 violations (run R08). The top goes to finish as routed until
+# the reroute can be confined to the changed nets.
+if {$level ne "bcd_slice"} {
+  puts "eco: the top is passed through unrepaired"
+  write_db $out_dir/eco.odb
+  exit
+}
+
 # REPAIR
 # The routed database is repaired against its own extraction: slew and capacitance first, then
 # setup, then hold with 10 ps to spare, since hold inside a block read 4 to 6 ps worse in flat
