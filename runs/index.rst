@@ -101,11 +101,11 @@ slices).
      - 112781e / 2a250f6, finish report of 05dee60
    * - `R08 <r08_top_second_pass.rst>`_
      - ``anatase_bcd``
-     - detailed route (ECO, GDS and sign-off not reached when recorded)
-     - -68.3 at global route
-     - -21,740 at global route
-     - -92.6 at FF, global route (left to the ECO)
+     - GDS and ``signoff run`` (ECO passed through)
+     - -119.8 in ``signoff run`` (-68.3 at global route)
+     - -51,300 in ``signoff run``
+     - -70.4 at FF in ``signoff run``
      - 0
-     - 0 (router, seventh pass)
+     - 0 (router), drc passes on 423 of 2,112 windows; 3 shorts in lvs
      - 139,325
-     - 112781e / flow of 2a250f6 with the reset SDC of 05dee60, slice views from R07's global route
+     - 112781e / flow of ec99e5a, slice views from R07's global route

@@ -100,7 +100,91 @@ It reached no violation in its seventh pass, after 2 hours 2 minutes (stage 7,55
 of wire and no antenna violation. Most of the first pass's markers were end-of-line keep-outs and
 shorts on M2 and M3 in the spine, where 9,085 hold buffers of the tree stage stand.
 
-The ECO, GDS and sign-off had not ended when this record was written.
+ECO and finish
+--------------
+
+Extracted, the routed top read::
+
+    slack routed, extracted
+      ss setup wns  -128.8 tns  -59172.1  hold wns   -35.6 tns    -399.2
+      ff setup wns    94.3 tns       0.0  hold wns   -70.4 tns   -2116.8
+
+The ECO's repair (slew and capacitance, then hold) changed 1,622 cells and removed the wires of
+1,631 nets. Its reroute then walked the whole top again: after 12 minutes 40% of the router's first
+pass was done, with 2,021 violations, as slow as the main route. It was stopped, and the top's ECO
+stage now passes the routed database through unrepaired; confining the reroute to the changed nets
+is open. The finish stage placed fill, wrote the database, DEF and netlists, and read its own
+extraction (``slack after detailed route, extracted``: setup -128.8 ps at SS, hold -70.4 ps at FF).
+The GDS step found the early slice abstracts equal to the routed slice's in size and pins, with
+other obstructions, and merged the routed slice's GDS eight times (157 MB).
+
+.. image:: img/anatase_bcd_routed.png
+   :width: 100%
+
+The top's scan shift simulation (``tests/scan/run.sh`` on the top's and the slice's ``final.v``)
+passed all 72 chains: the 64 slice chains through the top and the top's own 8.
+
+Sign-off
+--------
+
+``signoff run signoff/anatase_bcd.toml -j 8 --record`` ran every check on this GDS (patience 3)::
+
+    SIGNOFF FAIL anatase_bcd (not signed off): 20 passed; failed: gatesim, structure, macros, ir,
+    lvs, slack, clocks, electrical; open: levels; not applicable: frozen, antenna, rebuilt, faults,
+    record
+
+It took 66 minutes, most of it in the DRC deck (423 of the die's 2,112 windows). ``levels`` is open
+because the slice's own run is OPEN; ``record`` wrote the top's 15 figures to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - setup at SS
+     - -119.8 ps, ``g_slice[3].u_slice/rsp_valid`` to ``txl3_data[35]_reg/D``; 1,088 of 17,187
+       endpoints miss
+   * - hold at SS / TT / FF
+     - -30.1 / -55.4 / -70.4 ps, ``count_word[2]_reg/QN`` to ``conflict_count[2]_reg/SI``; 15 / 28 /
+       267 endpoints
+   * - clocks
+     - port registers up to 191.2 ps from the mean at SS (128 of 1,795 over 50 ps); clock slew 78.1
+       ps at TT on 3 texel registers (limit 60)
+   * - electrical
+     - 62 pins over 320 ps at SS, worst 387 ps at an output buffer
+   * - gatesim
+     - every test of the synthesized and of the final netlist stops at 1.0 ns on the miss table's
+       fill assertion inside slice 2
+   * - lvs
+     - 3 shorts from top nets into slices 4, 5 and 7
+   * - macros
+     - the slice's LEF differs from the one the top was made with in its obstructions (10 layers)
+   * - ir
+     - VDD 4.84% (30.5 mV at slice 3), VSS 21.4% (135 mV at the spine's south edge); limit 1.5%
+   * - structure
+     - 64 constant outputs and 37 unread inputs not listed under ``[[allow]]``
+   * - drc
+     - pass on 423 of 2,112 windows
+   * - routing, rtl, equiv, crossings, bench, coverage, mutants, power, grid, sdc, constrained,
+       exceptions, placement, size, corners, parasitics
+     - pass
+
+Every miss stands in ``signoff/pending`` with its figure. The gate simulation's stop is not
+diagnosed; the likely cause, not verified, is that no flop of the netlist has an asynchronous reset
+(the only scan flop has none), so the top's reset tree asserts only on clock edges and the slices
+run unreset for their first cycles. The shorts lie where the early slice abstract left M1 to M6 open
+along the slice's edge; the abstract should block the slice's whole outline from its first view.
+
+Own checks
+----------
+
+- Scan shift (``tests/scan/run.sh``): 72 chains passed on the routed top with the routed slices.
+- Flat timing (``make flat-timing``, both netlists with the sign-off run's parasitics): in the functional mode setup -204.5 ps at SS and
+  -61.0 ps at FF, hold -30.1 ps at SS and -70.4 ps at FF; in the shift mode setup +205.1 and +225.5
+  ps, hold +7.5 ps at SS and -21.0 ps at FF. Flat setup at SS lies 85 ps below the top's own figure
+  on the slice views, which this pass did not trace.
+- IR sum: the slice's 1.91% (VDD) and 1.16% (VSS) with the top's 4.84% and 21.4% make 6.75% and
+  22.6% against 2%, so ``scripts/check_targets.tcl`` fails it.
 
 Targets on the global route
 ---------------------------

@@ -17,24 +17,24 @@ is a hardened partition placed eight times under the top `anatase_bcd`.
 
 The design is not signed off. The RTL is frozen at commit 112781e. The slice has been built from
 an empty build folder to GDS and its views, with every sign-off check passing but the rtl and ir
-checks (run record R07). The top has been rebuilt through its clock tree, global route and a clean detailed route on the slice's early views, with the slices clocked by a trunk of their own (R08); its ECO, GDS and sign-off were not reached when this was written. Bench figures are from the testbench at commit f24acd2.
+checks (run record R07). The top has been rebuilt to GDS on the slice's early views, with the slices clocked by a trunk of their own, routed with no violation, and its `signoff run` fails as listed in `signoff/pending` (R08). Bench figures are from the testbench at commit f24acd2.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | hit latency, west request register to east texel register | at most 12 cycles | 7 cycles | bench `workload` |
 | sustained conflict-free hits | 1 request per port per cycle | 1.0 | bench `workload` |
 | BC6H and BC7 decode, reserved modes included | bit-exact | 512 vectors in every slice, decoder unit bench at 4, 3 and 2 lanes | bench `modes`, `tests/decoder` |
-| `clk_tex` setup at SS, 30 ps uncertainty, 5% OCV | 1.0 GHz | slice: +16.6 ps in `signoff run`; top: -68.3 ps at global route, on response-merge paths (RTL depth) | R07, R08 |
-| hold at SS and FF | no violation | slice: +7.4 ps at FF in `signoff run`; top: -92.6 ps at FF at global route, left to the ECO stage | R07, R08 |
+| `clk_tex` setup at SS, 30 ps uncertainty, 5% OCV | 1.0 GHz | slice: +16.6 ps in `signoff run`; top: -119.8 ps in `signoff run`, on response-merge paths behind the slices (RTL depth) | R07, R08 |
+| hold at SS and FF | no violation | slice: +7.4 ps at FF in `signoff run`; top: -70.4 ps at FF in `signoff run`, unrepaired (the top's ECO is passed through) | R07, R08 |
 | slice cells | about 27,000 planned | 27,564 synthesized (LANES = 3) | R07 |
 | top cells of its own | 17,000 planned | 28,105 synthesized | R08 |
 | slice starting utilization | 54% | 54.0% (frozen outline 142.18 x 116.10 um, 16,507 um2) | R05 |
 | outline | near 2:1 | 638.73 x 328.55 um (1.94:1, 209,855 um2) | R08 |
 | plain channels between slices | at most 12 um | 10 um | R08 |
 | SLVT share | at most 28% of cells | slice 0.4% routed; top 2.4% at global route, 0.7% overall | R07, R08 |
-| routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top globally routed on M2 to M7 with no overflow; routed with no violation and no antenna violation | R07, R08 |
-| scan | full scan, chains by domain | slice 8 chains of 525 flops, shift simulation passes on the routed netlist; top 7 `clk_tex` chains and 1 `clk_fab` chain stitched; shift simulation not run on a routed top | R07, R08 |
-| static IR drop | at most 2% per rail (0.5% slice, 1.5% top) | slice 1.91% (12 mV at a tag macro) in `signoff run`; top not run | R07, R08 |
+| routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top routed on M2 to M7 with no violation and no antenna violation | R07, R08 |
+| scan | full scan, chains by domain | slice 8 chains of 525 flops, shift simulation passes on the routed netlist; top 7 `clk_tex` chains and 1 `clk_fab` chain; the shift simulation passes all 72 chains on the routed top with the slices | R07, R08 |
+| static IR drop | at most 2% per rail (0.5% slice, 1.5% top) | slice 1.91% (12 mV at a tag macro) in `signoff run`; top 4.84% VDD and 21.4% VSS (135 mV at the spine's south edge) in `signoff run`, not analysed | R07, R08 |
 
 ## Status
 
@@ -49,18 +49,26 @@ Closed:
   target checks, each seen to fail on a bad input
 - the slice from synthesis to GDS and views by `make`, routed with no violation; its `signoff run`
   passes setup, hold, clocks, electrical, routing, drc and lvs (R07)
+- the top from synthesis to GDS by `make`, routed with no violation; its `signoff run` passes drc,
+  routing, rtl, equiv, crossings, bench, coverage, mutants, power, grid, sdc and 9 more, and the
+  scan shift simulation passes all 72 chains on the routed top (R08)
 
 Open:
 - slice: the rtl check pairs registers wrongly, because synthesis names the decoder's `comp`
   registers `comp[0..2][0..67]` where the RTL has `comp[0..11][0..16]`; IR drop is 1.91% against
   the slice's 0.5% at a tag macro. Both are in `signoff/pending` (R07).
-- top (R08): the response merge behind each slice's `rsp_valid` is 17 cells and 785 ps deep and
-  misses setup by 68 ps at global route, which needs an RTL change; the fill and texel port
-  registers spread 182 and 133 ps from the clock mean against 50 ps; hold is left to the ECO
-  stage; ECO, GDS, `signoff run`, flat timing, the top's scan shift and the IR sum were not reached
+- top (R08), every item in `signoff/pending`: setup -119.8 ps in the response merge behind the
+  slices' `rsp_valid` (17 cells, an RTL change); hold -70.4 ps at FF and 62 slew pins, because the
+  top's ECO is passed through (its reroute walked the whole top again); port registers up to
+  191 ps from the clock mean against 50 ps; gate simulation stops at the first clock edge on a
+  slice assertion (likely the netlist's synchronous-only reset, not verified); 3 shorts and the
+  macros check where the early slice abstract left a 0.55 um strip open; IR 4.84% and 21.4%;
+  64 constant outputs and 37 unread inputs not yet listed with reasons
 - the top places and routes against slice abstracts whose obstructions end 0.55 um short of the
   routed slice's at its north edge; the top's GDS step checks that pins and size agree and notes the
-  difference, and only the top's DRC on the merged GDS can clear it
+  difference. The abstract should block the slice's whole outline from the first view on
+- flat timing fails (functional setup -204.5 ps at SS, hold -70.4 ps at FF), and so does the IR
+  sum of slice and top against 2% (R08)
 - the slice's M6 supply pins must be written as one shape per landing for the top's IR figure
   to hold
 ## Use
