@@ -106,7 +106,7 @@
   },
   "goal": {
     "figure": "bench_hit_latency_cycles",
-    "claimed": 7
+    "claimed": 8
   },
   "lineage": {
     "kind": "own",

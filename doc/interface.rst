@@ -255,8 +255,8 @@ Hit latency
 
 A request accepted at edge ``e``, with no earlier request of its port still waiting, that
 is granted at once and hits is delivered with ``txlP_valid`` = 1 in the cycle after edge
-``e+7``. A request with format 3, or with a format that is disabled, is delivered with zero
-texels at ``e+7`` under the same conditions, without a lookup and without a grant.
+``e+8``. A request with format 3, or with a format that is disabled, is delivered with zero
+texels at ``e+8`` under the same conditions, without a lookup and without a grant.
 
 A request is granted at once unless another port wins its slice in that cycle (round
 robin) or the slice has reserved the slot for a fill. Each of these delays it, and every

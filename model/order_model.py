@@ -4,7 +4,7 @@ HIT = "HIT"
 MISS = "MISS"
 
 
-def delivered_order(accepted, outcomes, latency=7, window=16, install_delay=4):
+def delivered_order(accepted, outcomes, latency=8, window=16, install_delay=4):
     """Texels delivered on one port, in delivery order.
 
     accepted lists the port's requests in acceptance order. outcomes[n] lists the

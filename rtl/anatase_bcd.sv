@@ -483,6 +483,7 @@ module anatase_bcd (
     ) u_east (
       .clk_tex      (clk_tex),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .domain_ready (domain_ready),
       .bus_valid    (bus_valid[p]),
       .bus_seq      (bus_seq[p]),

@@ -4,6 +4,7 @@ module bcd_east_port #(
 ) (
   input  logic              clk_tex,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              domain_ready,
   input  logic              bus_valid,       // pair A bus of this port
   input  logic [4:0]        bus_seq,
@@ -67,15 +68,59 @@ module bcd_east_port #(
 
   assign any_valid = |match;
 
+  // MERGE REGISTER
+  // The merge and the widening together missed the cycle by 120 ps, so the merged response
+  // is registered first. Its control flops are never gated and clear in every empty cycle.
+  logic         merged_valid;
+  logic [4:0]   merged_seq;
+  logic         merged_hit;
+  logic [1:0]   merged_format;
+  logic [3:0]   merged_count;
+  logic [2:0]   merged_slice;
+  logic         merged_bypass;
+  logic [191:0] merged_data;
+  logic         merge_clk;
+
+  always_ff @(posedge clk_tex) begin
+    if (!rst_n) begin
+      merged_valid <= 1'b0;
+      merged_seq <= '0;
+      merged_hit <= 1'b0;
+      merged_format <= '0;
+      merged_count <= '0;
+      merged_slice <= '0;
+      merged_bypass <= 1'b0;
+    end else begin
+      merged_valid <= any_valid;
+      merged_seq <= seq;
+      merged_hit <= hit;
+      merged_format <= format;
+      merged_count <= count;
+      merged_slice <= slice;
+      merged_bypass <= match[4] && bus_bypass;
+    end
+  end
+
+  bcd_clock_gate u_merge_gate (
+    .clk         (clk_tex),
+    .enable      (any_valid),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merged_data <= data;
+  end
+
   // ORDER CHECK
   logic [4:0] expected;
   logic       in_order;
   logic       deliver;
   logic       rewind;
 
-  assign in_order = any_valid && (seq == expected);
-  assign deliver = in_order && hit;
-  assign rewind = in_order && !hit;
+  assign in_order = merged_valid && (merged_seq == expected);
+  assign deliver = in_order && merged_hit;
+  assign rewind = in_order && !merged_hit;
 
   always_ff @(posedge clk_tex) begin
     if (!rst_n) begin
@@ -92,15 +137,15 @@ module bcd_east_port #(
       txl_valid <= deliver && domain_ready;
       rewind_valid <= rewind;
       retire <= deliver;
-      hit_event <= deliver && !(match[4] && bus_bypass);
+      hit_event <= deliver && !merged_bypass;
       miss_event <= rewind;
     end
   end
 
   always_ff @(posedge clk_tex) begin
     rewind_seq <= expected;
-    rewind_slice <= slice;
-    rewind_count <= count;
+    rewind_slice <= merged_slice;
+    rewind_count <= merged_count;
   end
 
   // TEXEL WIDENING
@@ -108,16 +153,16 @@ module bcd_east_port #(
   logic [255:0] wide;
   logic         zero;
 
-  assign zero = !any_valid || (match[4] && bus_bypass) || (format == 2'd3);
+  assign zero = !merged_valid || merged_bypass || (merged_format == 2'd3);
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       if (zero) begin
         wide[64*j +: 64] = '0;
-      end else if (format == 2'd2) begin
-        wide[64*j +: 64] = {8'h00, data[48*j+24 +: 8], 8'h00, data[48*j+16 +: 8], 8'h00, data[48*j+8 +: 8], 8'h00, data[48*j +: 8]};
+      end else if (merged_format == 2'd2) begin
+        wide[64*j +: 64] = {8'h00, merged_data[48*j+24 +: 8], 8'h00, merged_data[48*j+16 +: 8], 8'h00, merged_data[48*j+8 +: 8], 8'h00, merged_data[48*j +: 8]};
       end else begin
-        wide[64*j +: 64] = {16'h3C00, data[48*j +: 48]};
+        wide[64*j +: 64] = {16'h3C00, merged_data[48*j +: 48]};
       end
     end
   end

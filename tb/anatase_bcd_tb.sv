@@ -2,7 +2,7 @@ module anatase_bcd_tb;
   import bcd_tb_pkg::*;
 
   localparam int PORTS = 4;
-  localparam int HIT_LATENCY = 7;
+  localparam int HIT_LATENCY = 8;
   localparam int LATENCY_LIMIT = 12;
   localparam int RESET_GRACE = 8;          // texture edges from the reset pin to a quiet design
   localparam int FABRIC_GRACE = 3;         // fabric edges from the reset pin to hreadyout low
