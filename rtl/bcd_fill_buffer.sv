@@ -53,8 +53,16 @@ module bcd_fill_buffer (
   assign head_data = slot_data[head];
 
   // CREDIT CHECKS
+  // The state before the first reset is arbitrary, so the checks start after one.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       if (fill_valid)
         assert (!slot_valid[tail]);
       if (take)

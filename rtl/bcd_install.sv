@@ -196,8 +196,16 @@ module bcd_install #(
   assign line_fill_valid = !entry_discard[row_entry];
 
   // SCHEDULE CHECKS
+  // The state before the first reset is arbitrary, so the checks start after one.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       assert (row_write == early_delay[ROW_LEAD-1]);
       if (tag_write)
         assert (context_count != 2'd0);

@@ -244,8 +244,16 @@ module bcd_miss_table (
   end
 
   // PROTOCOL CHECKS
+  // The state before the first reset is arbitrary, so the checks start after one.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       for (int e = 0; e < 4; e++) begin
         if (fill_valid && (fill_entry == e[1:0]))
           assert ((state[e] == PENDING) && queued[e] && !(miss_valid && (miss_entry == e[1:0])));

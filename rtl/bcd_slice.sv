@@ -300,9 +300,24 @@ module bcd_slice #(
       hold_delay <= {hold_delay[1:0], hold};
   end
 
+  // The state before the first reset is arbitrary, so the checks start after one.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk_tex) begin
-    if (rst_n)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk_tex) begin
+    if (checks_armed && rst_n)
       assert (!(hold_delay[2] && req_valid));
+  end
+
+  // SINGLE PORT CHECK
+  // The data macros of every bank share the read enable, so no row write may meet a read.
+  always_ff @(posedge clk_tex) begin
+    if (checks_armed && rst_n && read_enable)
+      assert (!row_write);
   end
 
 endmodule

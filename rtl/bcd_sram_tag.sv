@@ -24,10 +24,4 @@ module bcd_sram_tag (
     .ce_in   (chip_enable)
   );
 
-  // SINGLE PORT CHECK
-  always_ff @(posedge clk) begin
-    if (read_enable)
-      assert (!write_enable);
-  end
-
 endmodule

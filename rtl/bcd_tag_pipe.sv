@@ -230,9 +230,22 @@ module bcd_tag_pipe (
   end
 
   // LOOKUP CHECKS
+  // The state before the first reset is arbitrary, so the checks start after one.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (s1_valid)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n && s1_valid)
       assert (!(way_hit[0] && way_hit[1]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n && s0_valid)
+      assert (!tag_write);
   end
 
 endmodule
