@@ -4,7 +4,7 @@ Anatase-BCD specification
 Anatase-BCD is the BC6H and BC7 block decoder and decoded-texel cache of one GPU texture
 unit. Four request ports look up four texels of one 4x4 block each. Eight identical cache
 slices hold decoded texels, and a hit returns four 64-bit texels per port at a fixed
-latency of 7 cycles of ``clk_tex`` (1.0 GHz). A miss sends the block address out on one of
+latency of 8 cycles of ``clk_tex`` (1.0 GHz). A miss sends the block address out on one of
 two miss ports, the 128-bit compressed block comes back on the matching fill port, and the
 slice decodes it into its banks. A 32-bit AHB-Lite slave on ``clk_fab`` (400 MHz,
 asynchronous) holds the format enables, an invalidate command and three counters.
@@ -444,14 +444,19 @@ Output crossbar
 
 The four pair A slices and the bypass tokens merge onto four port buses at the spine
 response register. Each east port then merges five sources, the pair A bus and the four
-pair B slice outputs, as a one-hot AND-OR, widens the texels and loads the east texel
-register. Each port has at most one response on the buses in a cycle, because it issues
+pair B slice outputs, as a one-hot AND-OR, into the east merge register. The next stage
+checks the order, widens the texels and loads the east texel register. Each port has at most one response on the buses in a cycle, because it issues
 at most one request a cycle and the latency is fixed. Each source's data is ANDed with its
 own valid and port match. The valid, port and control flops of every response stage are
 never gated and clear in every cycle in which nothing arrives. Only data flops are gated.
 Without these two rules a stale valid in a gated register would OR into the next response
 of the same port. The east texel register loads in every cycle and holds zero when nothing
 arrives.
+
+The merge register was added after the first routed top. With the merge, the order check
+and the widening in one cycle, a pair B slice's ``rsp_valid`` reached ``txl3_data[35]``
+through 17 cells and missed setup by 120 ps at SS (run R08). The stage is added to every
+slice alike, so the hit latency went from 7 to 8 cycles.
 
 Counters
 ~~~~~~~~
@@ -545,14 +550,17 @@ loads the west request register.
      - spine response register (pair A merge)
      - slice output register S3
    * - 7
+     - east merge register
+     - east merge register
+   * - 8
      - east texel register
      - east texel register
 
-The hit latency is 7 cycles against the bound of 12. Slices are numbered ``column + 4*row``,
+The hit latency is 8 cycles against the bound of 12. Slices are numbered ``column + 4*row``,
 slices 0 to 3 in the north row. If timing closure needs another stage, it is added to every
 slice alike and the latency stays fixed for all. On a hit stream a replay entry is in use
-from its accept at edge 0 until the retire pointer moves at edge 9, and ready sees it free
-one edge later. About 9 entries are then in use at one request a cycle, so the 15 that
+from its accept at edge 0 until the retire pointer moves at edge 10, and ready sees it free
+one edge later. About 10 entries are then in use at one request a cycle, so the 15 that
 ready allows sustain that rate, and would still do so at the bound of 12.
 
 The other paths of the top cross it through the registers below.
@@ -563,11 +571,11 @@ The other paths of the top cross it through the registers below.
    * - path
      - registers, by edge
    * - bypass (edge 0 loads the west request register)
-     - token 1, delay 2 to 5, pair A merge bus 6, east texel register 7
+     - token 1, delay 2 to 5, pair A merge bus 6, east merge register 7, east texel register 8
    * - rewind
-     - east register 7, relay 8, west port stopped 9
+     - east register 8, relay 9, west port stopped 10
    * - retire
-     - east register 7, relay 8, west retire pointer 9, ``reqP_ready`` 10
+     - east register 8, relay 9, west retire pointer 10, ``reqP_ready`` 11
    * - install event at slice edge i
      - west view i+1, issue register reloaded i+2, arbitration i+3, S0 i+4 (pair A) or i+5
        (pair B)
@@ -594,7 +602,7 @@ SRAMs rest on the typical-only views.
 - Tag macro output, compare, way select and the row address to twelve data macros (about
   640 ps of 1,000).
 - Data macro output through the texel select to S3 (about 510 ps).
-- The five-source merge of each port bus over about 270 um into the east texel register
+- The five-source merge of each port bus over about 270 um into the east merge register
   (about 500 ps).
 - The decoder's mode-dependent field extraction across all 128 block bits.
 
@@ -738,6 +746,17 @@ The RTL was frozen at commit 112781e, the last change to ``rtl/``. The outlines 
 from it and are fixed: the slice die is 142.18 x 116.10 um (16,507 um2) and the top die is
 638.73 x 328.55 um (209,855 um2). From the freeze on, an RTL change needs a reason from a
 report, a review or a failing test, and is recorded in ``runs/``.
+
+Two changes were made after the freeze, both recorded in run R09, and the outlines stand:
+
+- The east merge register (see Output crossbar). Sign-off's setup check on the routed top of
+  R08 read ``-0.11975 ns ... g_slice[3].u_slice/rsp_valid to txl3_data[35]_reg/D``. The hit
+  latency went from 7 to 8 cycles.
+- The protocol, schedule, credit and single-port checks in the slice start only after a reset has
+  been seen. Sign-off's gate simulation of the top, whose slices it runs as RTL from a random or
+  all-ones start, stopped at 1.0 ns on ``bcd_miss_table.sv:251: Assertion failed`` before the
+  reset had reached the slice. The single-port checks moved from the SRAM wrappers, which have
+  no reset, to the slice and the tag pipeline. No logic changed.
 
 Slice outline
 ~~~~~~~~~~~~~
@@ -1207,7 +1226,7 @@ We give each side 250 ps for its register and the route to the pin:
      - 30% of the 10 ns period
 
 The 750 ps left to the top from a slice output pin hold the five-source merge of a port bus
-and its wire to the east texel register (about 500 ps). Inside the slice, an output has
+and its wire to the east merge register (about 500 ps). Inside the slice, an output has
 1,000 - 750 - 30 = 220 ps from the clock pin to the output pin, enough for the pin
 buffering, and the inputs reach their first register through little logic. Both levels met
 setup at placement with these budgets (run records R02 and R03).

@@ -3,7 +3,7 @@
 Anatase-BCD is the BC6H and BC7 texture block decoder and decoded-texel cache of one GPU texture
 unit, in SystemVerilog on ASAP7 with a 1.0 GHz texture clock. Four request ports look up any four
 texels of a 4x4 block in eight identical cache slices and get four 64-bit texels per port at a
-fixed latency of 7 cycles. A miss leaves on one of two miss ports, the 128-bit compressed block
+fixed latency of 8 cycles. A miss leaves on one of two miss ports, the 128-bit compressed block
 returns on the matching fill port, and the slice decodes it bit-exactly into its banks. A 32-bit
 AHB-Lite slave on the 400 MHz fabric clock holds the format enables, an invalidate command and the
 hit, miss and conflict counters.
