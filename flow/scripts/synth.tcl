@@ -33,6 +33,15 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES) {*}$::env(CELL_FILES)
 
 hierarchy -check -top $level
 
+# REGISTER ARRAYS
+# Unpacked arrays are mapped to flops word by word before the memory passes can merge words or
+# absorb read registers. Merged, comp[12] of 17 bits became comp[3] of 68, and the flops lost the
+# names that the RTL comparison pairs them by.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # GENERIC SYNTHESIS
 synth -flatten -top $level -run :fine
 opt -purge
