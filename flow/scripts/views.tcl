@@ -78,4 +78,23 @@ close $latency
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+
+  # Each obstruction is widened to the whole outline. The bloated ones end at the outermost shape,
+  # which moves between placement and routing, and the top routed into the strip that the placed
+  # slice's abstract left open there.
+  set die [[ord::get_db_block] getDieArea]
+  set outline [format "RECT %.3f %.3f %.3f %.3f ;" [ord::dbu_to_microns [$die xMin]] \
+    [ord::dbu_to_microns [$die yMin]] [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+  set file [open $view_dir/$level.lef]
+  set text [read $file]
+  close $file
+  set start [string first "\n  OBS\n" $text]
+  set end [string first "\n  END\n" $text $start]
+  if {$start < 0 || $end < 0} {
+    error "no obstruction section in $view_dir/$level.lef"
+  }
+  set obstructions [regsub -all {RECT[^;]*;} [string range $text $start $end] $outline]
+  set file [open $view_dir/$level.lef w]
+  puts -nonewline $file [string replace $text $start $end $obstructions]
+  close $file
 }
