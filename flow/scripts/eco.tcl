@@ -66,27 +66,74 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed new or resized cells"
 if {$changed} {
-  # Nets on a new or resized cell lose their wires and are routed again.
-  set touched 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr touched
+  # Nets on a new or resized cell lose their wires and are routed again, and so do the nets of
+  # every cell within 3 um of one. The router stopped on a register's scan pin next to a new
+  # buffer, a pin of a net that the repair had not touched (DRT-1231, run R09). If it stops so
+  # again, the nets within 10 um lose their wires as well and the route is run once more.
+  proc clear_wires {block before reach} {
+    set bin [expr {20.0 * [$block getDbUnitsPerMicron]}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set low_x [expr {[$box xMin] - $reach}]
+      set low_y [expr {[$box yMin] - $reach}]
+      set high_x [expr {[$box xMax] + $reach}]
+      set high_y [expr {[$box yMax] + $reach}]
+      for {set i [expr {int($low_x / $bin)}]} {$i <= int($high_x / $bin)} {incr i} {
+        for {set j [expr {int($low_y / $bin)}]} {$j <= int($high_y / $bin)} {incr j} {
+          dict lappend boxes ${i}_$j [list $low_x $low_y $high_x $high_y]
+        }
       }
     }
+    set cleared 0
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      set near 0
+      foreach key [list [expr {int([$box xMin] / $bin)}]_[expr {int([$box yMin] / $bin)}] \
+        [expr {int([$box xMax] / $bin)}]_[expr {int([$box yMax] / $bin)}]] {
+        if {![dict exists $boxes $key]} {
+          continue
+        }
+        foreach area [dict get $boxes $key] {
+          lassign $area low_x low_y high_x high_y
+          if {[$box xMax] >= $low_x && [$box xMin] <= $high_x && [$box yMax] >= $low_y && [$box yMin] <= $high_y} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          break
+        }
+      }
+      if {!$near} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    return $cleared
   }
-  puts "eco: wires removed from $touched net connections"
+  set microns [$block getDbUnitsPerMicron]
+  puts "eco: wires removed from [clear_wires $block $before [expr {3 * $microns}]] nets"
   global_route -end_incremental
 
   set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-  # Few iterations, since the violations left by the main route stay where they are.
-  detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1 -droute_end_iter 4
+  # The route ends after 12 iterations like the main route's. With 4 it left 4 violations of its
+  # own in a slice ECO that cleared 4,494 nets (run R09).
+  if {[catch {detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1 -droute_end_iter 12} message]} {
+    puts "eco: the route stopped ($message)"
+    puts "eco: wires removed from [clear_wires $block $before [expr {10 * $microns}]] more nets"
+    detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1 -droute_end_iter 12
+  }
 } else {
   global_route -end_incremental
 }
