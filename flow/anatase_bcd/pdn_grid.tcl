@@ -37,7 +37,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # supply pins are equal in all eight copies and match the sources of the slice's own IR run.
 set landing_offset 5.4
 set landing_step 1.088
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells bcd_slice -halo {1.08 1.08 1.08 1.08} \
+# The spine's first row starts 1.1 um above the lower slices, so its VSS rail lay 11 nm outside a
+# 1.08 um halo and got no vias over the slices. The halo above and below a slice is half a rail pitch.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells bcd_slice -halo {1.08 0.54 1.08 0.54} \
   -grid_over_boundary
 add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset $landing_offset \
   -starts_with POWER
