@@ -181,26 +181,36 @@ The macros' clock pins are taken off the clock before the tree and hung on it af
 - Slice: each SRAM gets a BUFx12 beside its clock pin. Its four best taps on the ungated tree, by
   an estimate of 35 ps for the buffer and 0.6 ps/um of wire, are tried in turn with the arrival
   measured, and the one nearest the registers' mean is kept.
-- Top: the slices' pins get a trunk of their own (``flow/anatase_bcd/clock_trunk.tcl``) along the
-  spine's middle from the west clock port: a BUFx12 every 80 um at most, one at each column, and a
-  tap beside each slice's pin. Each column's target is the mean arrival of the top's registers
-  within 75 um of it less the mean arrival at the slice's registers, which the slice's views write
-  beside the model (``bcd_slice_ss.latency``). The trunk's stages take about 45 ps each at SS, so
-  a chain of BUFx4 between the port and the register tree's root first delays the top's registers
-  until no column is late, and a chain ahead of each column's buffer then delays the early
-  columns to their target.
+- Top: one tree over the whole die split its sinks by count, not by place. It hung a leaf of fill
+  registers at x = 20 um on a branch at x = 440 um, whose wire buffers then clocked them 170 ps
+  after the registers' mean, and the port registers spread over 191 ps at SS (R08). The top is
+  therefore cut into regions, columns 74 um wide split into the spine and the bands north and
+  south of it (``flow/anatase_bcd/clock_tree.tcl``). Each region gets a BUFx12 at the centre of
+  its sinks. A trunk runs along the spine's middle from the west clock port with a BUFx12 every
+  80 um, and a stop buffer hangs on it at each slice column and each region. A stop feeds a tap
+  beside each of its slices' pins, or its region buffer. The tree builder then builds each
+  region's tree and each clock gate's tree (``-clk_nets``), and nothing else.
+- Top, after the trees (``flow/anatase_bcd/clock_trunk.tcl``): the builder treats a region's clock
+  gates as plain sinks, so their registers came up to 110 ps after the region's others. The gates
+  are therefore fed from the trunk net at their stop, by one tap buffer for the gates in each
+  20 um square, and the builder's buffers that fed them are removed. Every feed, a stop or a gate
+  tap, is then delayed to the latest one by a chain of BUFx4 ahead of its buffer. A region counts
+  its registers' mean arrival, and a slice its pin's arrival plus the mean arrival at the slice's
+  registers, which the slice's views write beside the model (``bcd_slice_ss.latency``).
 
 Setup and hold are repaired at SS and FF after the tree with the SDC read again, so that port
 budgets follow the built tree, and again on the global route's estimate, each time followed by
-legalization and an incremental reroute. At the top, hold is not repaired on the global route's
-estimate, where the repair ran 45 minutes without ending its first pass, but on the extraction in
-the ECO stage. Clock nets route on M4 and above, signals from M2. The
+legalization and an incremental reroute. At the top, the hold repair on the global route's
+estimate lives in ``flow/anatase_bcd/global_route_hold.tcl``. With the single tree of R08 it ran
+45 minutes without ending its first pass, and it was left out then. Clock nets route on M4 and above, signals from M2. The
 detailed router stops after 12 iterations.
 
 ``eco.tcl`` reads the routed database with a SPEF that ``extract.tcl`` writes in a session of its
 own, since extraction drops the router's minimum-area patches from the database that it reads. It
 repairs slew and capacitance, then setup (in the slice only), then hold with 10 ps to spare, with
-the placed cells locked, and routes again only the nets of new or resized cells. ``finish.tcl`` places fill of both
+the placed cells locked, and routes again only the nets of new or resized cells. At the top the
+stage passes the routed database through unrepaired, because the router walked the whole top
+again for 1,631 changed nets (32 minutes for 40% of its first pass in R08). ``finish.tcl`` places fill of both
 threshold flavours and writes the hand-off database, DEF and netlists before it extracts the SPEF.
 
 The top starts before the slice is routed. Its placement stages read slice views written from the

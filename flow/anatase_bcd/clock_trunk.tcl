@@ -1,19 +1,11 @@
-# Sourced by flow/scripts/cts.tcl at the top, once the register tree is built, with the slices'
-# clock pins in macro_clock_pins and the slice's insertion delay in macro_insertion.
-# SLICE TRUNK
-# The slices' clock pins get a trunk of their own along the spine's middle, from the clock port on
-# the west edge: a tree buffer every 80 um at most, a column buffer at each column, and a tap
-# buffer beside each slice's clock pin. Hung on taps of the register tree instead, the slices were
-# clocked 10 to 280 ps late, since no tap near a slice was early enough (run R06).
-#
-# Each column's target is the mean arrival of the top's registers within 75 um of it, less the
-# mean arrival at the slice's registers. The trunk's stages take about 45 ps each at SS, so the east columns
-# reach their pins about 450 ps after the port, later than a target of about 230 ps. The register
-# tree is therefore delayed as a whole, by a chain of buffers between the port and the tree's
-# root, until no column is late; then each column's early pins are delayed by a chain ahead of its
-# column buffer until they meet the target.
-# The slice's registers meet the top's by their mean arrival, which the slice's views write beside
-# the model; its max_clock_tree_path (the latest register) lies about 45 ps later.
+# Sourced by flow/scripts/cts.tcl at the top, once the trunk of clock_tree.tcl and the region
+# trees are built.
+# BALANCE
+# Every feed of the trunk is balanced to the latest one, by a chain of buffers ahead of its
+# buffer. A feed is a stop buffer, with the slices or the region below it, or the tap buffer of
+# a clock gate. A slice counts its clock pin's arrival plus the slice's mean register arrival,
+# which the slice's views write beside the model. The slice's max_clock_tree_path (its latest
+# register) lies about 45 ps after that mean.
 set latency_file $::env(SLICE_DIR)/bcd_slice_ss.latency
 if {![file exists $latency_file]} {
   error "no $latency_file: the slice's views write it"
@@ -22,144 +14,219 @@ set view_max $macro_insertion
 set macro_insertion [string trim [read [set handle [open $latency_file]]]]
 close $handle
 puts [format "slice registers' mean arrival %.1f ps (latest %.1f ps)" $macro_insertion $view_max]
-
 set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set port [$block findBTerm clk_tex]
-set root_net [$port getNet]
-set port_box [$port getBBox]
-set port_x [expr {[$port_box xMax] + 3.0 * $microns}]
-set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-set root_loads [$root_net getITerms]
 
-set columns {}
-foreach pin $macro_clock_pins {
-  lassign [$pin getAvgXY] found pin_x pin_y
-  dict lappend columns [expr {round($pin_x / $microns)}] $pin
-}
-set spine_y 0.0
-foreach pin $macro_clock_pins {
-  set spine_y [expr {$spine_y + [lindex [$pin getAvgXY] 2] / [llength $macro_clock_pins]}]
-}
-set column_xs [lsort -real [dict keys $columns]]
-set step [expr {80.0 * $microns}]
-set x $port_x
-set driver_net $root_net
-set trunk 0
-set column_buffers {}
-foreach column $column_xs {
-  set goal [expr {$column * $microns}]
-  while {$goal - $x > $step} {
-    set x [expr {$x + $step}]
-    lassign [add_buffer clkbuf_trunk_$trunk $tree_master $x $spine_y] buffer net
-    [$buffer findITerm A] connect $driver_net
-    set driver_net $net
-    incr trunk
+proc registers_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend pins {*}[registers_below [[$inst findITerm GCLK] getNet]]
+    } elseif {[string match BUF* $master]} {
+      set below [[$inst findITerm Y] getNet]
+      if {$below ne "NULL"} {
+        lappend pins {*}[registers_below $below]
+      }
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend pins $iterm
+    }
   }
-  set x $goal
-  lassign [add_buffer clkbuf_trunk_$trunk $tree_master $x $spine_y] buffer net
-  [$buffer findITerm A] connect $driver_net
-  set driver_net $net
-  incr trunk
-  lassign [add_buffer clkbuf_column_$column $tree_master $x $spine_y] column_buffer column_net
-  [$column_buffer findITerm A] connect $net
-  dict set column_buffers $column $column_buffer
-  foreach pin [dict get $columns $column] {
-    lassign [$pin getAvgXY] found pin_x pin_y
-    set tap_y [expr {$pin_y + ($pin_y > $spine_y ? -2.0 : 2.0) * $microns}]
-    lassign [add_buffer clkbuf_slice_[[$pin getInst] getName] $tree_master $pin_x $tap_y] tap tap_net
-    [$tap findITerm A] connect $column_net
-    $pin connect $tap_net
+  return $pins
+}
+
+# CLOCK GATES
+# The tree builder balanced each region's clock gates as plain sinks, so the registers behind a
+# gate came up to 110 ps after the region's other registers. The gates are fed from the trunk net
+# at their stop instead, ahead of the stop's chain, by one tap buffer for the gates in each 20 um
+# square, and each tap gets a chain of its own.
+set gate_groups {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
   }
+  set net [[$inst findITerm CLK] getNet]
+  set stop ""
+  while {$net ne "NULL" && $stop eq ""} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    regexp {^clkbuf_stop_(\d+)$} [[$driver getInst] getName] -> stop
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$stop eq ""} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set square [expr {int($x / (20.0 * $microns))}]_[expr {int($y / (20.0 * $microns))}]
+  dict lappend gate_groups ${stop}_$square $inst
+}
+set gate_feeds {}
+set gated {}
+dict for {group gates} $gate_groups {
+  set stop [lindex [split $group _] 0]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  lassign [add_buffer clkbuf_gate_[llength $gate_feeds] $tree_master \
+    [expr {$sum_x / [llength $gates]}] [expr {$sum_y / [llength $gates]}]] tap tap_net
+  [$tap findITerm A] connect [[[dict get $stop_buffers $stop] findITerm A] getNet]
+  set registers {}
+  foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $tap_net
+    lappend registers {*}[registers_below [[$gate findITerm GCLK] getNet]]
+  }
+  foreach register $registers {
+    dict set gated $register 1
+  }
+  lappend gate_feeds [list $tap [list [list registers $registers]]]
+}
+
+# Tree buffers and dummy loads that fed the gates before are removed.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clkload* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength [lsearch -all -inline -not -glob [lmap load $loads {$load getName}] clkload*]]} {
+      continue
+    }
+    foreach load $loads {
+      odb::dbInst_destroy $load
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set found 1
+  }
+}
+puts "clock gates: [dict size $gate_groups] taps, tree buffers removed: $removed"
+
+# FEEDS
+set stop_feeds {}
+dict for {stop items} $stops {
+  set members {}
+  foreach item $items {
+    lassign $item kind pin
+    if {$kind eq "slice"} {
+      lappend members [list slice $pin]
+    } else {
+      set registers {}
+      foreach register [registers_below [[[dict get $stop_buffers $stop] findITerm Y] getNet]] {
+        if {![dict exists $gated $register]} {
+          lappend registers $register
+        }
+      }
+      lappend members [list registers $registers]
+    }
+  }
+  dict set stop_feeds $stop [list [dict get $stop_buffers $stop] $members]
 }
 update_arrivals
 
-proc column_means {} {
-  global column_xs block microns
-  set column_half [expr {75.0 * $microns}]
-  set sums {}
-  foreach pin [sta::all_registers -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {$inst eq "NULL"} {
-      continue
+proc feed_arrival {members} {
+  global macro_insertion
+  set sum 0.0
+  foreach member $members {
+    lassign $member kind pins
+    if {$kind eq "slice"} {
+      set sum [expr {$sum + [pin_arrival $pins] + $macro_insertion}]
+    } else {
+      set total 0.0
+      foreach pin $pins {
+        set total [expr {$total + [pin_arrival $pin]}]
+      }
+      set sum [expr {$sum + $total / [llength $pins]}]
     }
-    set at [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $at clk_tex ss]} {
-      continue
-    }
-    set x [lindex [$inst getLocation] 0]
-    foreach column $column_xs {
-      if {abs($x - $column * $microns) <= $column_half} {
-        dict lappend sums $column [expr {[dict get $at clk_tex ss] * 1e12}]
+  }
+  return [expr {$sum / [llength $members]}]
+}
+
+# A chain buffer takes 20 to 30 ps at SS, so the first round adds four fifths of the estimate at
+# 23 ps each, and the rounds after it one buffer at a time. The target stays fixed, so that a feed
+# that overshoots does not raise it for the others.
+proc balance {feeds target} {
+  global chain chain_master microns
+  for {set round 0} {$round < 12} {incr round} {
+    set added 0
+    foreach feed $feeds {
+      lassign $feed buffer members
+      set early [expr {$target - [feed_arrival $members]}]
+      if {$early <= 8.0} {
+        continue
+      }
+      set count [expr {$round == 0 ? max(1, int(0.8 * $early / 23.0)) : 1}]
+      lassign [[$buffer findITerm A] getAvgXY] found x y
+      for {set i 0} {$i < $count} {incr i} {
+        set input [$buffer findITerm A]
+        set in_net [$input getNet]
+        lassign [add_buffer clkbuf_delay_$chain $chain_master $x $y] delay net
+        [$delay findITerm A] connect $in_net
+        $input disconnect
+        $input connect $net
+        incr chain
+        incr added
       }
     }
+    if {!$added} {
+      return
+    }
+    update_arrivals
   }
-  set means {}
-  foreach column $column_xs {
-    set times [expr {[dict exists $sums $column] ? [dict get $sums $column] : [list [mean_clock_arrival clk_tex ss]]}]
-    dict set means $column [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
-  return $means
-}
-proc column_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [pin_arrival $pin]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-proc lateness {} {
-  global column_xs columns macro_insertion
-  set means [column_means]
-  set worst -1e9
-  foreach column $column_xs {
-    set late [expr {[column_arrival [dict get $columns $column]] - ([dict get $means $column] - $macro_insertion)}]
-    set worst [expr {max($worst, $late)}]
-  }
-  return $worst
 }
 
-# Root delay: each new chain buffer beside the port takes over the port's loads but the trunk,
-# that is the register tree's root or the chain's previous buffer.
-set root_chain 0
-while {[lateness] > -8.0 && $root_chain < 30} {
-  lassign [add_buffer clkbuf_root_delay_$root_chain $chain_master $port_x $port_y] buffer net
-  foreach iterm $root_loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$buffer findITerm A] connect $root_net
-  set root_loads [list [$buffer findITerm A]]
-  incr root_chain
-  update_arrivals
+# The stops are balanced first, since the gates' taps hang on their nets.
+set target 0.0
+foreach feed [concat [dict values $stop_feeds] $gate_feeds] {
+  set arrival [feed_arrival [lindex $feed 1]]
+  puts [format "feed %s before balance: %.1f ps" [[lindex $feed 0] getName] $arrival]
+  set target [expr {max($target, $arrival)}]
 }
-
-# Column delay: chains ahead of the column buffers.
+puts [format "trunk target: %.1f ps" $target]
 set chain 0
-for {set round 0} {$round < 40} {incr round} {
-  set means [column_means]
-  set added 0
-  foreach column $column_xs {
-    set target [expr {[dict get $means $column] - $macro_insertion}]
-    if {[column_arrival [dict get $columns $column]] < $target - 8.0} {
-      set input [[dict get $column_buffers $column] findITerm A]
-      set in_net [$input getNet]
-      lassign [add_buffer clkbuf_delay_$chain $chain_master [expr {$column * $microns}] $spine_y] buffer net
-      [$buffer findITerm A] connect $in_net
-      $input disconnect
-      $input connect $net
-      incr chain
-      incr added
+balance [dict values $stop_feeds] $target
+balance $gate_feeds $target
+
+dict for {stop feed} $stop_feeds {
+  set kinds [lsort -unique [lmap member [lindex $feed 1] {lindex $member 0}]]
+  set spread ""
+  foreach member [lindex $feed 1] {
+    lassign $member kind pins
+    if {$kind eq "registers"} {
+      set times [lsort -real [lmap pin $pins {pin_arrival $pin}]]
+      set spread [format ", registers %.1f to %.1f ps" [lindex $times 0] [lindex $times end]]
     }
   }
-  if {!$added} {
-    break
-  }
-  update_arrivals
+  puts [format "trunk stop at %d um: %s, mean arrival %.1f ps%s" $stop [join $kinds ", "] \
+    [feed_arrival [lindex $feed 1]] $spread]
 }
-set means [column_means]
-foreach column $column_xs {
-  puts [format "slice column at %d um: arrival %.1f ps, top registers' mean %.1f ps, target %.1f ps" \
-    $column [column_arrival [dict get $columns $column]] [dict get $means $column] \
-    [expr {[dict get $means $column] - $macro_insertion}]]
+set times {}
+foreach feed $gate_feeds {
+  lappend times [feed_arrival [lindex $feed 1]]
 }
-puts "slice trunk: $trunk trunk buffers, $root_chain root delay buffers, $chain column delay buffers"
+set times [lsort -real $times]
+puts [format "clock gates: mean arrivals %.1f to %.1f ps" [lindex $times 0] [lindex $times end]]
+puts "clock trunk: $trunk trunk buffers, [dict size $stops] stops, [llength $gate_feeds] gate taps, $chain delay buffers"

@@ -43,9 +43,13 @@ puts [format "macro clock pins: %d, insertion %.1f ps" [llength $macro_clock_pin
 # up to 68 um, crossed the macro columns, and at global route one leaf wire alone took 186 ps, with
 # 560 ps of slew at its far register.
 set tree_buffer BUFx12_ASAP7_75t_L
-clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
-  -sink_clustering_enable -sink_clustering_max_diameter 20 -sink_clustering_size 16 \
-  -obstruction_aware -repair_clock_nets
+set tree_options [list -root_buf $tree_buffer -buf_list $tree_buffer -sink_clustering_enable \
+  -sink_clustering_max_diameter 20 -sink_clustering_size 16 -obstruction_aware -repair_clock_nets]
+if {[file exists flow/$level/clock_tree.tcl]} {
+  source flow/$level/clock_tree.tcl
+} else {
+  clock_tree_synthesis {*}$tree_options
+}
 
 # LEAF BUFFERS AT THEIR SINKS
 # The tree builder can leave a leaf buffer far from the registers it drives: in one slice run a

@@ -25,7 +25,10 @@ report_corners "after global route"
 # Wires measured from the routing guides run longer than the placement estimate, above all across
 # the macro columns, so slew, setup and hold are repaired again before detailed routing. Only the
 # nets that the legalizer touches are routed again.
-repair_design -slew_margin 20 -cap_margin 20
+# The top's long nets gained up to 21% of slew from the global route to the extraction (run R08),
+# so the top keeps a wider margin.
+set slew_margin [expr {$level eq "anatase_bcd" ? 35 : 20}]
+repair_design -slew_margin $slew_margin -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_design.rpt
@@ -38,6 +41,9 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # endpoints (run R08), so the top's hold is left to the ECO stage, which repairs on the extraction.
 if {$level eq "bcd_slice" && [catch {repair_timing -hold -hold_margin 15} message]} {
   puts "global_route: hold repair stopped: $message"
+}
+if {[file exists flow/$level/global_route_hold.tcl]} {
+  source flow/$level/global_route_hold.tcl
 }
 global_route -start_incremental
 detailed_placement

@@ -1,0 +1,155 @@
+# Sourced by flow/scripts/cts.tcl at the top in place of one tree for the whole die.
+# REGISTER REGIONS
+# One tree for the whole die split its sinks by count, not by place, and hung a leaf of fill
+# registers at x = 20 um on a branch at x = 440 um. After repair that leaf was clocked through
+# 420 um of wire buffers, 170 ps after the registers' mean at SS, and the port registers spread
+# over 191 ps (run R08). The die is cut into columns 74 um wide instead, each with a region
+# buffer at the centre of its sinks and a tree of its own below it. The trunk below feeds the
+# region buffers, and clock_trunk.tcl balances them once the trees are built.
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+set region_width [expr {74.0 * $microns}]
+set tree_master [[ord::get_db] findMaster $tree_buffer]
+set port_net [[$block findBTerm clk_tex] getNet]
+
+# A column is split into the spine and the bands north and south of it, so that no region mixes
+# the AHB slave at the north edge with the spine. The tree builder cloned such a region's buffer,
+# and the clone's registers were left without a tree, 160 ps early.
+set spine_box {}
+foreach pin $macro_clock_pins {
+  lappend spine_box [lindex [$pin getAvgXY] 2]
+}
+set spine_low [tcl::mathfunc::min {*}$spine_box]
+set spine_high [tcl::mathfunc::max {*}$spine_box]
+set region_sinks {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm getIoType] ne "INPUT"} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set band [expr {$y > $spine_high ? "north" : ($y < $spine_low ? "south" : "spine")}]
+  dict lappend region_sinks [expr {int($x / $region_width)}]_$band $iterm
+}
+
+set region_buffers {}
+foreach region [lsort [dict keys $region_sinks]] {
+  set sinks [dict get $region_sinks $region]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set buffer [odb::dbInst_create $block $tree_master clkbuf_region_$region]
+  $buffer setLocation [expr {int($sum_x / [llength $sinks])}] [expr {int($sum_y / [llength $sinks])}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_region_$region]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend region_buffers $buffer
+  puts [format "clock region %s: %d sinks, buffer at (%.1f, %.1f)" $region [llength $sinks] \
+    [expr {$sum_x / [llength $sinks] / $microns}] [expr {$sum_y / [llength $sinks] / $microns}]]
+}
+
+# TRUNK
+# One trunk runs along the spine's middle from the clock port on the west edge, with a tree buffer
+# every 80 um, and a stop buffer hangs on it at each slice column and each region buffer. A stop
+# feeds a tap buffer beside each of its slices' clock pins, or its region buffer. With a trunk
+# buffer at every stop as well, the trunk took 700 ps to the east edge at SS. Hung on taps of the
+# register tree instead, the slices were clocked 10 to 280 ps late, since no tap near a slice was
+# early enough (run R06). The trunk is built before the region trees, so that the tree builder's
+# net repair sees the region buffers where they will be driven from.
+set port [$block findBTerm clk_tex]
+set root_net [$port getNet]
+set port_box [$port getBBox]
+set port_x [expr {[$port_box xMax] + 3.0 * $microns}]
+
+proc add_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return [list $buffer $net]
+}
+
+# STOPS
+# A stop is a list of items, each {slice pin} or {region input registers}, keyed by its x in um.
+set stops {}
+foreach pin $macro_clock_pins {
+  lassign [$pin getAvgXY] found x y
+  dict lappend stops [expr {round($x / $microns)}] [list slice $pin {}]
+}
+foreach buffer $region_buffers {
+  set input [$buffer findITerm A]
+  lassign [$input getAvgXY] found x y
+  dict lappend stops [expr {round($x / $microns)}] [list region $input]
+}
+set spine_y 0.0
+foreach pin $macro_clock_pins {
+  set spine_y [expr {$spine_y + [lindex [$pin getAvgXY] 2] / [llength $macro_clock_pins]}]
+}
+
+set step [expr {80.0 * $microns}]
+set x $port_x
+set driver_net $root_net
+set trunk 0
+set stop_buffers {}
+foreach stop [lsort -integer [dict keys $stops]] {
+  set goal [expr {$stop * $microns}]
+  while {$goal - $x > $step} {
+    set x [expr {$x + $step}]
+    lassign [add_buffer clkbuf_trunk_$trunk $tree_master $x $spine_y] buffer net
+    [$buffer findITerm A] connect $driver_net
+    set driver_net $net
+    incr trunk
+  }
+  lassign [add_buffer clkbuf_stop_$stop $tree_master $goal $spine_y] stop_buffer stop_net
+  [$stop_buffer findITerm A] connect $driver_net
+  dict set stop_buffers $stop $stop_buffer
+  foreach item [dict get $stops $stop] {
+    lassign $item kind pin
+    $pin disconnect
+    if {$kind eq "slice"} {
+      lassign [$pin getAvgXY] found pin_x pin_y
+      set tap_y [expr {$pin_y + ($pin_y > $spine_y ? -2.0 : 2.0) * $microns}]
+      lassign [add_buffer clkbuf_slice_[[$pin getInst] getName] $tree_master $pin_x $tap_y] tap tap_net
+      [$tap findITerm A] connect $stop_net
+      $pin connect $tap_net
+    } else {
+      $pin connect $stop_net
+    }
+  }
+}
+detailed_placement
+
+# REGION TREES
+# Nets behind clock gates and the fabric clock get trees only if they are named.
+set tree_nets [lmap buffer $region_buffers {[[$buffer findITerm Y] getNet] getName}]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend tree_nets [[[$block findBTerm clk_fab] getNet] getName]
+clock_tree_synthesis {*}$tree_options -clk_nets [join $tree_nets " "]
+
+# The tree builder can still clone a region buffer whose sinks lie apart, and leaves the clone's
+# sinks without a tree. Those nets get their trees in a second pass.
+set clone_nets {}
+foreach inst [$block getInsts] {
+  if {[string match clone_*_clkbuf_region_* [$inst getName]]} {
+    lappend clone_nets [[[$inst findITerm Y] getNet] getName]
+    lappend region_buffers $inst
+  }
+}
+puts "region buffers cloned by the tree builder: [llength $clone_nets]"
+if {[llength $clone_nets]} {
+  clock_tree_synthesis {*}$tree_options -clk_nets [join $clone_nets " "]
+}

@@ -1,0 +1,188 @@
+# Sourced by flow/scripts/global_route.tcl at the top, after setup repair.
+# CLOCK BALANCE ON THE GLOBAL ROUTE
+# The tree stage balances the trunk's feeds on the M5 estimate, and on the global route the
+# trunk's wires read slower. The eastern slices' clock pins then came 110 ps after the western
+# ones', and hold at FF read -106 ps (run R10). Each feed's chain (clock_trunk.tcl) is therefore
+# set again on the global route's parasitics, with buffers added or taken out, and setup is
+# repaired again. The target is the latest arrival that a feed would have without its chain, so
+# that no feed needs more than its chain can give.
+#
+# Hold is repaired on the placement estimate. On the global route's estimate the repair ran
+# 25 minutes at 3,782 endpoints without ending its first pass (run R10), as it did in R08, while on
+# the placement estimate the tree stage repaired 8,875 endpoints in minutes. The chains set the
+# feeds equal at SS only: a BUFx4 chain is about twice as fast at FF as at SS, while the trunk's
+# wires gain less, so feeds with long chains come early at FF and leave hold misses there.
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+set latency_file $::env(SLICE_DIR)/bcd_slice_ss.latency
+set macro_insertion [string trim [read [set handle [open $latency_file]]]]
+close $handle
+set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set chain_step 23.0
+
+proc pin_arrival {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set vertex [lindex [[sta::find_pin $name] vertices] 0]
+  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk_tex ss] * 1e12}]
+}
+
+proc registers_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend pins {*}[registers_below [[$inst findITerm GCLK] getNet]]
+    } elseif {[string match BUF* $master]} {
+      set below [[$inst findITerm Y] getNet]
+      if {$below ne "NULL"} {
+        lappend pins {*}[registers_below $below]
+      }
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# FEEDS
+# A stop feeds slice taps or a region, and a gate tap the registers behind its clock gates.
+set feeds {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_stop_* $name] && ![string match clkbuf_gate_* $name]} {
+    continue
+  }
+  set members {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[string match clkbuf_slice_* [$load getName]]} {
+      foreach pin [[[$load findITerm Y] getNet] getITerms] {
+        if {[$pin getIoType] eq "INPUT"} {
+          lappend members [list slice $pin]
+        }
+      }
+    }
+  }
+  set registers [registers_below [[$inst findITerm Y] getNet]]
+  if {[llength $registers]} {
+    lappend members [list registers $registers]
+  }
+  if {[llength $members]} {
+    lappend feeds [list $inst $members]
+  }
+}
+
+proc feed_arrival {members} {
+  global macro_insertion
+  set sum 0.0
+  foreach member $members {
+    lassign $member kind pins
+    if {$kind eq "slice"} {
+      set sum [expr {$sum + [pin_arrival $pins] + $macro_insertion}]
+    } else {
+      set total 0.0
+      foreach pin $pins {
+        set total [expr {$total + [pin_arrival $pin]}]
+      }
+      set sum [expr {$sum + $total / [llength $pins]}]
+    }
+  }
+  return [expr {$sum / [llength $members]}]
+}
+
+proc chain_length {buffer} {
+  set count 0
+  set net [[$buffer findITerm A] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_delay_* [[$driver getInst] getName]]} {
+      return $count
+    }
+    incr count
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc report_feeds {title} {
+  global feeds
+  set times [lsort -real [lmap feed $feeds {feed_arrival [lindex $feed 1]}]]
+  puts [format "clock feeds %s: %.1f to %.1f ps" $title [lindex $times 0] [lindex $times end]]
+}
+
+estimate_parasitics -global_routing
+sta::worst_slack -max
+report_feeds "on the global route"
+set target 0.0
+foreach feed $feeds {
+  lassign $feed buffer members
+  set target [expr {max($target, [feed_arrival $members] - $chain_step * [chain_length $buffer])}]
+}
+puts [format "clock feeds: target %.1f ps" $target]
+
+set added 0
+set taken 0
+for {set round 0} {$round < 6} {incr round} {
+  global_route -start_incremental
+  set changed 0
+  foreach feed $feeds {
+    lassign $feed buffer members
+    set error [expr {[feed_arrival $members] - $target}]
+    set input [$buffer findITerm A]
+    if {$error > 12.0} {
+      set count [expr {max(1, int(0.8 * $error / $chain_step))}]
+      for {set i 0} {$i < $count && [chain_length $buffer] > 0} {incr i} {
+        set net [$input getNet]
+        set chain_buffer [[$net getFirstOutput] getInst]
+        set upstream [[$chain_buffer findITerm A] getNet]
+        $input disconnect
+        odb::dbInst_destroy $chain_buffer
+        odb::dbNet_destroy $net
+        $input connect $upstream
+        incr taken
+        incr changed
+      }
+    } elseif {$error < -12.0} {
+      set count [expr {max(1, int(-0.8 * $error / $chain_step))}]
+      lassign [$input getAvgXY] found x y
+      for {set i 0} {$i < $count} {incr i} {
+        set in_net [$input getNet]
+        set name clkbuf_delay_route_$added
+        set chain_buffer [odb::dbInst_create $block $chain_master $name]
+        $chain_buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $chain_buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$chain_buffer findITerm Y] connect $net
+        [$chain_buffer findITerm A] connect $in_net
+        $input disconnect
+        $input connect $net
+        incr added
+        incr changed
+      }
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  sta::worst_slack -max
+  report_feeds "after round $round ($changed chain buffers changed)"
+  if {!$changed} {
+    break
+  }
+}
+puts "clock feeds: $added chain buffers added and $taken taken out"
+report_corners "after the clock balance"
+
+repair_timing -setup -setup_margin 10 -repair_tns 100
+
+estimate_parasitics -placement
+if {[catch {repair_timing -hold -hold_margin 10} message]} {
+  puts "global_route: hold repair stopped: $message"
+}
