@@ -72,3 +72,27 @@ from = ["count_word[*]_reg"]
 to = ["ahb_hrdata[*]_reg"]
 gated_by = ["count_ack_reg"]
 reason = "the held counter word is stable while request and acknowledge are high, and the slave reads it only after the synchronized acknowledge"
+
+# NETLIST STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["txl*_data[56]", "txl*_data[57]", "txl*_data[62]", "txl*_data[63]",
+         "txl*_data[120]", "txl*_data[121]", "txl*_data[126]", "txl*_data[127]",
+         "txl*_data[184]", "txl*_data[185]", "txl*_data[190]", "txl*_data[191]",
+         "txl*_data[248]", "txl*_data[249]", "txl*_data[254]", "txl*_data[255]"]
+reason = "bits 8, 9, 14 and 15 of each texel's alpha field are 0 in every format: a BC6H texel carries 16'h3C00 there and a BC7 texel a zero-extended byte"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the AHB slave treats bursts as single transfers and ignores the protection bits, and NONSEQ and SEQ are handled alike, so only bit 1 of ahb_htrans is read"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]",
+         "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]",
+         "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]",
+         "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]",
+         "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+         "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the only writable bits are FORMAT_ENABLE[2:0] and INVALIDATE[0], so write data bits 31 to 3 are never stored"
