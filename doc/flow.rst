@@ -200,9 +200,14 @@ The macros' clock pins are taken off the clock before the tree and hung on it af
 
 Setup and hold are repaired at SS and FF after the tree with the SDC read again, so that port
 budgets follow the built tree, and again on the global route's estimate, each time followed by
-legalization and an incremental reroute. At the top, the hold repair on the global route's
-estimate lives in ``flow/anatase_bcd/global_route_hold.tcl``. With the single tree of R08 it ran
-45 minutes without ending its first pass, and it was left out then. Clock nets route on M4 and above, signals from M2. The
+legalization and an incremental reroute. At the top the trunk's wires read slower on the global
+route than on the M5 estimate, and the feeds spread from 784 to 1,007 ps at SS (R10). The top's
+global-route stage therefore sets every feed's chain again on the global route's parasitics, in
+rounds with an incremental route after each, and then repairs setup and hold on the placement
+estimate (``flow/anatase_bcd/global_route_hold.tcl``). A chain buffer that the balance takes out is
+bypassed and left without a load, because destroying its net crashed the router's next
+legalization. The hold repair on the global
+route's own estimate ran 25 minutes at 3,782 endpoints without ending its first pass. Clock nets route on M4 and above, signals from M2. The
 detailed router stops after 12 iterations.
 
 ``eco.tcl`` reads the routed database with a SPEF that ``extract.tcl`` writes in a session of its

@@ -109,3 +109,23 @@ slices).
      - 0 (router), drc passes on 423 of 2,112 windows; 3 shorts in lvs
      - 139,325
      - 112781e / flow of ec99e5a, slice views from R07's global route
+   * - `R09 <r09_slice_third_pass.rst>`_
+     - ``bcd_slice``
+     - GDS, views and ``signoff run`` (OPEN: rtl, ir)
+     - +15.7 in ``signoff run`` (+10.2 at global route)
+     - 0
+     - +8.8 at FF in ``signoff run``
+     - 0
+     - 0 (router, after an ECO retry), drc passes
+     - 9,298
+     - RTL of 4233c74 / flow of 8b9f50b
+   * - `R10 <r10_top_third_pass.rst>`_
+     - ``anatase_bcd``
+     - global route, region clock trees
+     - TOP_WNS
+     - TOP_TNS
+     - TOP_HOLD_ROW
+     - TOP_OVERFLOW
+     - not run
+     - TOP_AREA
+     - RTL of 4233c74 / flow of TOP_COMMIT, slice views from R09's global route

@@ -3,11 +3,11 @@
 # The tree stage balances the trunk's feeds on the M5 estimate, and on the global route the
 # trunk's wires read slower. The eastern slices' clock pins then came 110 ps after the western
 # ones', and hold at FF read -106 ps (run R10). Each feed's chain (clock_trunk.tcl) is therefore
-# set again on the global route's parasitics, with buffers added or taken out, and setup is
-# repaired again. The target is the latest arrival that a feed would have without its chain, so
+# set again on the global route's parasitics, with buffers added or taken out, and setup and hold
+# are repaired again. The target is the latest arrival that a feed would have without its chain, so
 # that no feed needs more than its chain can give.
 #
-# Hold is repaired on the placement estimate. On the global route's estimate the repair ran
+# Hold is repaired on the placement estimate. On the global route's estimate the hold repair ran
 # 25 minutes at 3,782 endpoints without ending its first pass (run R10), as it did in R08, while on
 # the placement estimate the tree stage repaired 8,875 endpoints in minutes. The chains set the
 # feeds equal at SS only: a BUFx4 chain is about twice as fast at FF as at SS, while the trunk's
@@ -126,6 +126,10 @@ foreach feed $feeds {
 }
 puts [format "clock feeds: target %.1f ps" $target]
 
+# A chain buffer is taken out by joining its feed to the net ahead of it, and is left in place
+# without a load. Destroying the buffer's net, inside an incremental route or before a full
+# route, left the router with a stale net, and the next legalization crashed in
+# grt::GlobalRouter::addDirtyNet (run R10, twice).
 set added 0
 set taken 0
 for {set round 0} {$round < 6} {incr round} {
@@ -138,12 +142,9 @@ for {set round 0} {$round < 6} {incr round} {
     if {$error > 12.0} {
       set count [expr {max(1, int(0.8 * $error / $chain_step))}]
       for {set i 0} {$i < $count && [chain_length $buffer] > 0} {incr i} {
-        set net [$input getNet]
-        set chain_buffer [[$net getFirstOutput] getInst]
+        set chain_buffer [[[$input getNet] getFirstOutput] getInst]
         set upstream [[$chain_buffer findITerm A] getNet]
         $input disconnect
-        odb::dbInst_destroy $chain_buffer
-        odb::dbNet_destroy $net
         $input connect $upstream
         incr taken
         incr changed
@@ -180,9 +181,11 @@ for {set round 0} {$round < 6} {incr round} {
 puts "clock feeds: $added chain buffers added and $taken taken out"
 report_corners "after the clock balance"
 
-repair_timing -setup -setup_margin 10 -repair_tns 100
-
+# Repair on the global route's estimate stopped with EST-0104 (inconsistent parasitics state)
+# after a balance that destroyed nets (run R10), so setup and hold are repaired on the placement
+# estimate, and global_route.tcl routes and estimates again after this file.
 estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin 10} message]} {
   puts "global_route: hold repair stopped: $message"
 }

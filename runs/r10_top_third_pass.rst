@@ -1,0 +1,95 @@
+R10: top third pass, with region clock trees
+============================================
+
+The RTL of R09 (the east merge register and the armed checks) was built at the top with
+``make`` from its synthesis. The placement stages read the placed slice's views of R09
+(``build/slice_early``), the stages from the clock tree on its global-route views
+(``build/slice_prov``, mean register arrival 252.7 ps at SS against 255.1 ps routed).
+
+Placement
+---------
+
+With the east merge register the placement met setup with ideal clocks (+10.3 ps at
+``fill1_ready`` after repair, 138,702 um2 with the slices, 67%); R08's worst path, 17 cells from a
+slice's ``rsp_valid`` into the texel register, is gone.
+
+Clock tree
+----------
+
+R08's tree, one tree over the whole die, hung a leaf of fill registers at x = 20 um on a branch at
+x = 440 um. The stage after it had put three wire buffers on the 420 um between them::
+
+    clkbuf_leaf_248_clk_tex_regs         19.5    125.3 BUFx12_ASAP7_75t_L
+    wire23034                           149.6    138.0 BUFx16f_ASAP7_75t_SL
+    wire23035                           281.0    150.7 BUFx16f_ASAP7_75t_SL
+    wire23036                           356.1    157.9 BUFx12f_ASAP7_75t_SL
+    clkbuf_5_30_0_clk_tex_regs          439.2    165.8 BUFx12_ASAP7_75t_L
+
+so those registers were clocked 170 ps after the registers' mean at SS, and sign-off read 191 ps of
+port skew. The builder splits its sinks by count at each level of its H-tree, and the top's
+sinks lie in thin bands about the slices. A script that moved late leaves onto nearby tree nets
+made the spread worse, because each move loaded the net it joined (the mean moved 54 to 200 ps
+later), and was dropped.
+
+The top now builds its own structure (``flow/anatase_bcd/clock_tree.tcl`` and
+``clock_trunk.tcl``, described in the flow document). Trials on the placed top, before the
+repair, showed each step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - feeds' mean arrival at SS
+     - ungated registers
+     - after the tree (SS setup / SS hold)
+   * - regions by column, a trunk buffer at every stop
+     - 798 to 817 ps
+     - 733 to 931 ps
+     - -465 / -687 ps: the builder cloned a region buffer and left the clone's registers without a tree
+   * - regions split into spine and bands, trunk built before the trees
+     - 796 to 817 ps
+     - 686 to 924 ps
+     - -209 / -199 ps: registers behind clock gates 110 ps late
+   * - a tap from its stop for each clock gate
+     - 817 to 857 ps, gates 833 to 903 ps
+     - 813 to 866 ps
+     - -296 / -116 ps: gate taps behind the stops' chains
+   * - gate taps on the trunk net, one per 20 um square
+     - 970 to 1,001 ps (target 985 ps)
+     - not recorded
+     - -296 / -96 ps: a trunk buffer at every stop, 700 ps to the east end
+   * - a trunk buffer every 80 um only (this run's tree)
+     - 841 to 862 ps, gates 852 to 873 ps (target 858 ps)
+     - 813 to 866 ps
+     - -309 / -93 ps
+
+The setup figures before repair come from a clock gate's enable behind a pin buffer, which the
+repair resizes. After the repair and legalization the stage read::
+
+    slack after legalization
+      ss setup wns   -68.4 tns   -3377.5  hold wns   -36.7 tns   -4769.8
+      ff setup wns    90.2 tns       0.0  hold wns   -30.1 tns  -14903.4
+
+with 10,725 hold buffers (R08: -29.7 ps setup, -17.1 ps hold at FF, 9,085 hold buffers).
+
+Global route
+------------
+
+On the global route the feeds spread again, from 784 to 1,007 ps at SS, because the trunk's wires
+read slower than the M5 estimate that the tree stage balanced with. The eastern slices' clock pins
+came 110 ps after the western ones', and hold at FF read -106 ps at 3,782 endpoints. The hold
+repair on that estimate ran 25 minutes without ending its first pass, as in R08, and was stopped.
+The stage now sets each feed's chain again on the global route's estimate
+(``flow/anatase_bcd/global_route_hold.tcl``)::
+
+    clock feeds on the global route: 784.1 to 1007.4 ps
+    clock feeds: target 879.6 ps
+    clock feeds after round 0 (65 chain buffers changed): 860.4 to 918.4 ps
+    clock feeds after round 1 (17 chain buffers changed): 868.2 to 893.1 ps
+    clock feeds: 8 chain buffers added and 75 taken out
+    slack after the clock balance
+      ss setup wns  -182.1 tns  -45911.5  hold wns   -41.0 tns   -3191.4
+      ff setup wns    88.4 tns       0.0  hold wns   -47.5 tns  -22564.0
+
+A setup repair on the global route's estimate after the balance stopped with EST-0104
+(inconsistent parasitics state), so setup and hold are repaired on the placement estimate there.

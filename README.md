@@ -15,26 +15,31 @@ is a hardened partition placed eight times under the top `anatase_bcd`.
 
 ## Targets and results
 
-The design is not signed off. The RTL is frozen at commit 112781e. The slice has been built from
-an empty build folder to GDS and its views, with every sign-off check passing but the rtl and ir
-checks (run record R07). The top has been rebuilt to GDS on the slice's early views, with the slices clocked by a trunk of their own, routed with no violation, and its `signoff run` fails as listed in `signoff/pending` (R08). Bench figures are from the testbench at commit f24acd2.
+The design is not signed off. The RTL was frozen at commit 112781e and changed twice since, each
+for a report line recorded in the specification: an east merge register that brings the hit
+latency to 8 cycles, and slice checks that wait for the first reset. The slice has been rebuilt
+from its synthesis to GDS and its views, and its `signoff run` passes every check but rtl and ir
+(SIGNOFF OPEN, run record R09). The top of the current RTL has been built to global route with a
+new clock structure (R10); its last full `signoff run` is that of the previous RTL (R08), and the
+misses it found stand in `signoff/pending`. Bench figures are from the testbench at commit fc6ab9e.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| hit latency, west request register to east texel register | at most 12 cycles | 7 cycles | bench `workload` |
+| hit latency, west request register to east texel register | at most 12 cycles | 8 cycles | bench `workload` |
 | sustained conflict-free hits | 1 request per port per cycle | 1.0 | bench `workload` |
 | BC6H and BC7 decode, reserved modes included | bit-exact | 512 vectors in every slice, decoder unit bench at 4, 3 and 2 lanes | bench `modes`, `tests/decoder` |
-| `clk_tex` setup at SS, 30 ps uncertainty, 5% OCV | 1.0 GHz | slice: +16.6 ps in `signoff run`; top: -119.8 ps in `signoff run`, on response-merge paths behind the slices (RTL depth) | R07, R08 |
-| hold at SS and FF | no violation | slice: +7.4 ps at FF in `signoff run`; top: -70.4 ps at FF in `signoff run`, unrepaired (the top's ECO is passed through) | R07, R08 |
-| slice cells | about 27,000 planned | 27,564 synthesized (LANES = 3) | R07 |
-| top cells of its own | 17,000 planned | 28,105 synthesized | R08 |
-| slice starting utilization | 54% | 54.0% (frozen outline 142.18 x 116.10 um, 16,507 um2) | R05 |
+| `clk_tex` setup at SS, 30 ps uncertainty, 5% OCV | 1.0 GHz | slice: +15.7 ps in `signoff run`; top: TOP_SETUP | R09, R10 |
+| hold at SS and FF | no violation | slice: +8.8 ps at FF in `signoff run`; top: TOP_HOLD | R09, R10 |
+| slice cells | about 27,000 planned | 27,272 synthesized (LANES = 3) | R09 |
+| top cells of its own | 17,000 planned | 29,146 synthesized | R10 |
+| slice starting utilization | 54% | 53.9% (frozen outline 142.18 x 116.10 um, 16,507 um2) | R09 |
 | outline | near 2:1 | 638.73 x 328.55 um (1.94:1, 209,855 um2) | R08 |
 | plain channels between slices | at most 12 um | 10 um | R08 |
-| SLVT share | at most 28% of cells | slice 0.4% routed; top 2.4% at global route, 0.7% overall | R07, R08 |
-| routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top routed on M2 to M7 with no violation and no antenna violation | R07, R08 |
-| scan | full scan, chains by domain | slice 8 chains of 525 flops, shift simulation passes on the routed netlist; top 7 `clk_tex` chains and 1 `clk_fab` chain; the shift simulation passes all 72 chains on the routed top with the slices | R07, R08 |
-| static IR drop | at most 2% per rail (0.5% slice, 1.5% top) | slice 1.91% (12 mV at a tag macro) in `signoff run`; top 4.84% VDD and 21.4% VSS (135 mV at the spine's south edge) in `signoff run`, not analysed | R07, R08 |
+| SLVT share | at most 28% of cells | slice 0.6% routed; top 2.4% at global route (R08) | R09, R08 |
+| routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top routed on M2 to M7 with no violation (R08) | R09, R08 |
+| scan | full scan, chains by domain | slice 8 chains of 525 flops, the shift simulation passes on the routed netlist (R09); top 7 `clk_tex` chains and 1 `clk_fab` chain, all 72 chains pass on the routed top of R08 | R09, R08 |
+| port register skew | at most 50 ps from the mean | slice at most 42.5 ps at SS (R09); top 191 ps in `signoff run` (R08), registers 813 to 866 ps at the tree stage of R10 | R09, R08, R10 |
+| static IR drop | at most 2% per rail (0.5% slice, 1.5% top) | slice 1.91% (12 mV at a tag macro) in `signoff run`; top 4.84% VDD and 21.4% VSS in `signoff run` (R08), VSS 4.0% in an analysis of the placed top with the corrected grid | R09, R08 |
 
 ## Status
 
@@ -43,34 +48,28 @@ Closed:
   second review fixed: hits dropped behind a port's miss no longer release its locks, and
   register writes complete only once their change is in force
 - Murphi models (`make model`), bit-exact reference model and vectors
-- the whole RTL at full size, frozen; the testbench's twelve runs pass, with coverage of 99.3% of
-  lines and branches at the top and 26 of 30 mutants caught (both in CI)
+- the whole RTL at full size; the testbench's twelve runs pass, with coverage of 99.3% of lines
+  and branches at the top and 26 of 30 mutants caught (both in CI)
 - the four-state simulation in Icarus (in CI), the scan shift simulation, flat timing and the
   target checks, each seen to fail on a bad input
 - the slice from synthesis to GDS and views by `make`, routed with no violation; its `signoff run`
-  passes setup, hold, clocks, electrical, routing, drc and lvs (R07)
-- the top from synthesis to GDS by `make`, routed with no violation; its `signoff run` passes drc,
-  routing, rtl, equiv, crossings, bench, coverage, mutants, power, grid, sdc and 9 more, and the
-  scan shift simulation passes all 72 chains on the routed top (R08)
+  passes every check but rtl and ir (R09)
+- the top's gate simulation (24 runs from random and all-ones starts) passes on the synthesized and
+  placed netlists of the current RTL, and its structure, macros, size and crossings checks pass on
+  the placed top (R10, `signoff run --only`)
+- the slice's early and routed abstracts are identical, so the top places and routes against the
+  final obstructions
 
 Open:
-- slice: the rtl check pairs registers wrongly, because synthesis names the decoder's `comp`
-  registers `comp[0..2][0..67]` where the RTL has `comp[0..11][0..16]`; IR drop is 1.91% against
-  the slice's 0.5% at a tag macro. Both are in `signoff/pending` (R07).
-- top (R08), every item in `signoff/pending`: setup -119.8 ps in the response merge behind the
-  slices' `rsp_valid` (17 cells, an RTL change); hold -70.4 ps at FF and 62 slew pins, because the
-  top's ECO is passed through (its reroute walked the whole top again); port registers up to
-  191 ps from the clock mean against 50 ps; gate simulation stops at the first clock edge on a
-  slice assertion (likely the netlist's synchronous-only reset, not verified); 3 shorts and the
-  macros check where the early slice abstract left a 0.55 um strip open; IR 4.84% and 21.4%;
-  64 constant outputs and 37 unread inputs not yet listed with reasons
-- the top places and routes against slice abstracts whose obstructions end 0.55 um short of the
-  routed slice's at its north edge; the top's GDS step checks that pins and size agree and notes the
-  difference. The abstract should block the slice's whole outline from the first view on
-- flat timing fails (functional setup -204.5 ps at SS, hold -70.4 ps at FF), and so does the IR
-  sum of slice and top against 2% (R08)
+- slice, in `signoff/pending`: the rtl check still pairs 74 RTL and 3 netlist registers wrongly
+  (1,059 of 4,369 next states differ, cause not found); IR drop 1.91% against 0.5% at a tag macro
+- top: detailed routing, the ECO, GDS and a full `signoff run` of the current RTL (R10 reached
+  global route); TOP_OPEN
+- flat timing and the IR sum of slice and top against 2% fail on R08's top
 - the slice's M6 supply pins must be written as one shape per landing for the top's IR figure
-  to hold
+  to hold; the top's VDD drop (4.84%) lies at the slices' pins, where sign-off takes each slice's
+  current in at the pin's centre
+
 ## Use
 
 | command | what it does |
