@@ -121,11 +121,11 @@ slices).
      - RTL of 4233c74 / flow of 8b9f50b
    * - `R10 <r10_top_third_pass.rst>`_
      - ``anatase_bcd``
-     - global route, region clock trees
-     - TOP_WNS
-     - TOP_TNS
-     - TOP_HOLD_ROW
-     - TOP_OVERFLOW
+     - tree stage written; global route crashed after its repair (three runs)
+     - -68.4 after the tree stage; -181.1 at global route after the clock balance, before repair
+     - -3,378 after the tree stage
+     - -30.1 at FF after the tree stage; -46.7 at FF at global route before repair
+     - 0
      - not run
-     - TOP_AREA
-     - RTL of 4233c74 / flow of TOP_COMMIT, slice views from R09's global route
+     - 138,702 placed
+     - RTL of 4233c74 / flow of ca5acbc, slice views from R09's global route

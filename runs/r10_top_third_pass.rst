@@ -91,5 +91,44 @@ The stage now sets each feed's chain again on the global route's estimate
       ss setup wns  -182.1 tns  -45911.5  hold wns   -41.0 tns   -3191.4
       ff setup wns    88.4 tns       0.0  hold wns   -47.5 tns  -22564.0
 
-A setup repair on the global route's estimate after the balance stopped with EST-0104
-(inconsistent parasitics state), so setup and hold are repaired on the placement estimate there.
+The stage ran five times in all. The first was stopped in its hold repair, and the next four
+failed after their balance:
+
+- A setup repair on the global route's estimate after the balance stopped with EST-0104
+  (inconsistent parasitics state). Setup and hold are now repaired on the placement estimate
+  there, as in the tree stage, and ``global_route.tcl`` routes and estimates again afterwards.
+- The two balances that destroyed the nets of removed chain buffers, inside an incremental route
+  and before a full route, repaired on the placement estimate and then crashed in the next
+  legalization::
+
+      Signal 11 received
+       2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+       3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+
+  The single round before a full route had also balanced worse (806 to 911 ps) than the
+  incremental rounds.
+- The fifth, below, bypassed removed chain buffers and destroyed no net, and crashed the same way.
+
+The last run of the stage balanced in incremental rounds with bypassed chain buffers, and read::
+
+    clock feeds after round 4 (3 chain buffers changed): 867.6 to 891.2 ps
+    clock feeds: 12 chain buffers added and 84 taken out
+    slack after the clock balance
+      ss setup wns  -181.1 tns  -51518.8  hold wns   -39.8 tns   -5974.5
+      ff setup wns    87.6 tns       0.0  hold wns   -46.7 tns  -23595.1
+
+The repair on the placement estimate then reached -45.5 ps of setup (82 endpoints, worst
+``g_west[3].u_west.issue_ptr[1]_reg/D``) and +10.0 ps of hold with 5,940 hold buffers, and the
+legalization after it crashed in the router again (``Signal 11``, ``addDirtyNet``). That run
+destroyed no net, so the crashes follow the repair, whose new nets were made outside an
+incremental route. The repair now runs inside one; that form has not been run. The global route
+had no overflow (20.5% of the derated resources used), and no database of the stage was written.
+
+The setup figure after the balance is worse than before it (-110.9 ps after the design repair).
+The balance moved feeds by up to 120 ps after the first setup repair had sized paths for the old
+arrivals, which is the likely cause; it was not traced. The repair after the balance brought it
+to -45.5 ps on the placement estimate.
+
+Not run in R10: detailed routing, the ECO, GDS, ``signoff run``, the scan shift, flat timing and
+the target checks. The global-route stage ran five times, about 50 minutes each, and the time
+left did not allow a detailed route of about 90 minutes after it.

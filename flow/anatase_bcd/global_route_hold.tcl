@@ -127,9 +127,9 @@ foreach feed $feeds {
 puts [format "clock feeds: target %.1f ps" $target]
 
 # A chain buffer is taken out by joining its feed to the net ahead of it, and is left in place
-# without a load. Destroying the buffer's net, inside an incremental route or before a full
-# route, left the router with a stale net, and the next legalization crashed in
-# grt::GlobalRouter::addDirtyNet (run R10, twice).
+# without a load, so that no net is destroyed while the router follows the changes. Runs that
+# destroyed those nets crashed later in grt::GlobalRouter::addDirtyNet, but so did one that
+# bypassed them (run R10), after the hold repair below.
 set added 0
 set taken 0
 for {set round 0} {$round < 6} {incr round} {
@@ -183,9 +183,14 @@ report_corners "after the clock balance"
 
 # Repair on the global route's estimate stopped with EST-0104 (inconsistent parasitics state)
 # after a balance that destroyed nets (run R10), so setup and hold are repaired on the placement
-# estimate, and global_route.tcl routes and estimates again after this file.
+# estimate. Made outside an incremental route, that repair's 5,940 hold buffers left the router
+# with nets it did not know, and the next legalization crashed in addDirtyNet (run R10), so the
+# repair runs inside one. This form has not been run yet.
+global_route -start_incremental
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin 10} message]} {
   puts "global_route: hold repair stopped: $message"
 }
+detailed_placement
+global_route -end_incremental
