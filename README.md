@@ -19,9 +19,10 @@ The design is not signed off. The RTL was frozen at commit 112781e and changed t
 for a report line recorded in the specification: an east merge register that brings the hit
 latency to 8 cycles, and slice checks that wait for the first reset. The slice has been rebuilt
 from its synthesis to GDS and its views, and its `signoff run` passes every check but rtl and ir
-(SIGNOFF OPEN, run record R09). The top of the current RTL has been built to global route with a
-new clock structure (R10), whose global-route stage has not yet run to its end; its last full `signoff run` is that of the previous RTL (R08), and the
-misses it found stand in `signoff/pending`. Bench figures are from the testbench at commit fc6ab9e.
+(SIGNOFF OPEN, run record R09). The top of the current RTL has been built through a new clock
+structure (R10), but its global-route stage crashed in the router after its repair in every run;
+its last full `signoff run` is that of the previous RTL (R08), and the misses it found stand in
+`signoff/pending`. Bench figures are from the testbench at commit fc6ab9e.
 
 | target | limit | measured | source |
 |---|---|---|---|
