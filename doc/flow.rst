@@ -206,8 +206,8 @@ global-route stage therefore sets every feed's chain again on the global route's
 rounds with an incremental route after each, and then repairs setup and hold on the placement
 estimate inside an incremental route (``flow/anatase_bcd/global_route_hold.tcl``). A chain buffer
 that the balance takes out is bypassed and left without a load. In R10 the stage crashed three
-times in the router's next legalization after a repair made outside an incremental route; the
-repair inside one has not been run yet. The hold repair on the global
+times in the router's next legalization after a repair made outside an incremental route, and
+ran on with the repair inside one. The hold repair on the global
 route's own estimate ran 25 minutes at 3,782 endpoints without ending its first pass. Clock nets route on M4 and above, signals from M2. The
 detailed router stops after 12 iterations.
 

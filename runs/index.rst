@@ -121,11 +121,11 @@ slices).
      - RTL of 4233c74 / flow of 8b9f50b
    * - `R10 <r10_top_third_pass.rst>`_
      - ``anatase_bcd``
-     - tree stage written; global route crashed after its repair (three runs)
-     - -68.4 after the tree stage; -181.1 at global route after the clock balance, before repair
-     - -3,378 after the tree stage
-     - -30.1 at FF after the tree stage; -46.7 at FF at global route before repair
+     - global route: five runs failed, the sixth reached its timing report
+     - -68.4 after the tree stage; -93.7 at global route after repair
+     - -3,378 after the tree stage; -7,340 at global route
+     - -30.1 at FF after the tree stage; -46.7 at FF at global route after repair
      - 0
      - not run
      - 138,702 placed
-     - RTL of 4233c74 / flow of ca5acbc, slice views from R09's global route
+     - RTL of 4233c74 / flow of 716c844, slice views from R09's global route

@@ -121,8 +121,17 @@ The repair on the placement estimate then reached -45.5 ps of setup (82 endpoint
 ``g_west[3].u_west.issue_ptr[1]_reg/D``) and +10.0 ps of hold with 5,940 hold buffers, and the
 legalization after it crashed in the router again (``Signal 11``, ``addDirtyNet``). That run
 destroyed no net, so the crashes follow the repair, whose new nets were made outside an
-incremental route. The repair now runs inside one; that form has not been run. The global route
-had no overflow (20.5% of the derated resources used), and no database of the stage was written.
+incremental route. The global route had no overflow (20.5% of the derated resources used).
+
+A sixth run, with the repair inside an incremental route (commit 716c844), passed that
+legalization and read on the global route's estimate::
+
+    slack after timing repair
+      ss setup wns   -93.7 tns   -7340.1  hold wns    -4.7 tns     -18.1
+      ff setup wns    52.0 tns       0.0  hold wns   -46.7 tns   -5359.0
+
+Its antenna repair and the writing of ``global_route.odb`` had not ended when the session's work
+was landed, so that database is not part of this record.
 
 The setup figure after the balance is worse than before it (-110.9 ps after the design repair).
 The balance moved feeds by up to 120 ps after the first setup repair had sized paths for the old

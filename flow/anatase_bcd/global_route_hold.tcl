@@ -185,7 +185,7 @@ report_corners "after the clock balance"
 # after a balance that destroyed nets (run R10), so setup and hold are repaired on the placement
 # estimate. Made outside an incremental route, that repair's 5,940 hold buffers left the router
 # with nets it did not know, and the next legalization crashed in addDirtyNet (run R10), so the
-# repair runs inside one. This form has not been run yet.
+# repair runs inside one.
 global_route -start_incremental
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100

@@ -20,8 +20,8 @@ for a report line recorded in the specification: an east merge register that bri
 latency to 8 cycles, and slice checks that wait for the first reset. The slice has been rebuilt
 from its synthesis to GDS and its views, and its `signoff run` passes every check but rtl and ir
 (SIGNOFF OPEN, run record R09). The top of the current RTL has been built through a new clock
-structure (R10), but its global-route stage crashed in the router after its repair in every run;
-its last full `signoff run` is that of the previous RTL (R08), and the misses it found stand in
+structure to global route (R10), where five runs of the stage failed and the sixth reached its
+timing report; its last full `signoff run` is that of the previous RTL (R08), and the misses it found stand in
 `signoff/pending`. Bench figures are from the testbench at commit fc6ab9e.
 
 | target | limit | measured | source |
@@ -29,8 +29,8 @@ its last full `signoff run` is that of the previous RTL (R08), and the misses it
 | hit latency, west request register to east texel register | at most 12 cycles | 8 cycles | bench `workload` |
 | sustained conflict-free hits | 1 request per port per cycle | 1.0 | bench `workload` |
 | BC6H and BC7 decode, reserved modes included | bit-exact | 512 vectors in every slice, decoder unit bench at 4, 3 and 2 lanes | bench `modes`, `tests/decoder` |
-| `clk_tex` setup at SS, 30 ps uncertainty, 5% OCV | 1.0 GHz | slice: +15.7 ps in `signoff run`; top: no routed figure of the current RTL yet; -68.4 ps after the tree stage's repair, -181.1 ps on the global route after its clock balance and before its repair; R08's -119.8 ps path is gone | R09, R10 |
-| hold at SS and FF | no violation | slice: +8.8 ps at FF in `signoff run`; top: -30.1 ps at FF after the tree stage's 10,725 hold buffers, -46.7 ps at FF on the global route after its clock balance and before its repair | R09, R10 |
+| `clk_tex` setup at SS, 30 ps uncertainty, 5% OCV | 1.0 GHz | slice: +15.7 ps in `signoff run`; top: no routed figure of the current RTL yet; -68.4 ps after the tree stage's repair, -93.7 ps on the global route after its repair; R08's -119.8 ps path is gone | R09, R10 |
+| hold at SS and FF | no violation | slice: +8.8 ps at FF in `signoff run`; top: -30.1 ps at FF after the tree stage's 10,725 hold buffers, -46.7 ps at FF on the global route after its repair | R09, R10 |
 | slice cells | about 27,000 planned | 27,272 synthesized (LANES = 3) | R09 |
 | top cells of its own | 17,000 planned | 29,146 synthesized | R10 |
 | slice starting utilization | 54% | 53.9% (frozen outline 142.18 x 116.10 um, 16,507 um2) | R09 |
@@ -65,7 +65,7 @@ Open:
 - slice, in `signoff/pending`: the rtl check still pairs 74 RTL and 3 netlist registers wrongly
   (1,059 of 4,369 next states differ, cause not found); IR drop 1.91% against 0.5% at a tag macro
 - top: detailed routing, the ECO, GDS and a full `signoff run` of the current RTL (R10 reached
-  global route, where its stage crashed three times in the router after its repair, and a fix is written but not run)
+  global route, whose stage crashed in the router after its repair until the repair ran inside an incremental route)
 - flat timing and the IR sum of slice and top against 2% fail on R08's top
 - the slice's M6 supply pins must be written as one shape per landing for the top's IR figure
   to hold; the top's VDD drop (4.84%) lies at the slices' pins, where sign-off takes each slice's
