@@ -468,9 +468,11 @@ and ``ahb_hprot`` are ignored, and bursts are treated as single transfers.
 - Reads of ``FORMAT_ENABLE``, ``INVALIDATE``, ``STATUS`` and unmapped addresses complete
   with OKAY and no wait states. Unmapped addresses read 0. A read after a write to the
   same register returns the written value.
-- Counter reads take wait states while the value is sampled on ``clk_tex``, at most 16
-  ``clk_fab`` cycles, and then complete with OKAY. A counter read while ``STATUS[0]`` is 0,
-  or one waiting when the texture domain enters reset, ends with ERROR.
+- Counter reads take wait states while the value is sampled on ``clk_tex``, and then complete
+  with OKAY. A read takes at least 4 + floor(2 T_tex / T_fab) and at most
+  4 + floor(3 T_tex / T_fab) wait states (4 to 5 at 1.0 GHz / 400 MHz), and never more than
+  16. A counter read while ``STATUS[0]`` is 0, or one waiting when the texture domain enters
+  reset, ends with ERROR.
 
 .. list-table:: Registers
    :header-rows: 1

@@ -4,13 +4,17 @@ module anatase_bcd_tb;
   localparam int PORTS = 4;
   localparam int HIT_LATENCY = 8;
   localparam int LATENCY_LIMIT = 12;
-  localparam int RESET_GRACE = 8;          // texture edges from the reset pin to a quiet design
+  localparam int RESET_GRACE = 8;          // texture edges from the reset pin to a cleared scoreboard
+  localparam int RESET_FILL_EDGE = 6;      // first edge that must sample fillM_ready low in a texture reset
+  localparam int RESET_PORT_EDGE = 7;      // same for reqP_ready, txlP_valid and missM_valid
   localparam int FABRIC_GRACE = 3;         // fabric edges from the reset pin to hreadyout low
   localparam int SET_GAP_LIMIT = 200;      // cycles without a delivery, four ports on one set
   localparam int SHARED_WAIT_LIMIT = 100;  // acceptance to delivery, four ports on one slice
   localparam int COUNTER_WAIT_LIMIT = 16;  // wait states of a counter read
   localparam int ALL_LOCKED_SEND = 60;     // first fill to port 1's request, every entry locked
   localparam int ALL_LOCKED_LIMIT = 150;   // acceptance to delivery with every entry locked
+  localparam int ALL_FREE_SEND = 140;      // first fill to port 1's four misses, every lock gone
+  localparam int ALL_FREE_LIMIT = 25;      // acceptance to the fourth of those misses at the memory
   localparam int RELEASE_LIMIT = 40;       // freeing hit to the delivery of the waiting fill
   localparam int LOCK_LIFETIME = 64;       // install to lock expiry
   localparam int WRITE_WAIT_LIMIT = 18;    // largest bound of a held register write at 1.0 GHz / 400 MHz
@@ -550,16 +554,26 @@ module anatase_bcd_tb;
         miss_time[1].delete();
         slice_hits = 0;
       end
-      if (reset_low >= RESET_GRACE) begin
+
+      // Outputs are sampled here one edge after they change, so the fill
+      // ready that must be low after edge 5 is checked from edge 6 on.
+      if (reset_low >= RESET_FILL_EDGE) begin
+        for (int m = 0; m < 2; m++) begin
+          if (fill_ready[m]) begin
+            fail($sformatf("fill port %0d ready at texture edge %0d of the reset", m, reset_low));
+          end
+        end
+      end
+      if (reset_low >= RESET_PORT_EDGE) begin
         for (int p = 0; p < PORTS; p++) begin
           if (req_ready[p] || txl_valid[p]) begin
-            fail($sformatf("port %0d ready %0d texel valid %0d during texture reset", p, req_ready[p], txl_valid[p]));
+            fail($sformatf("port %0d ready %0d texel valid %0d at texture edge %0d of the reset", p, req_ready[p],
+                           txl_valid[p], reset_low));
           end
         end
         for (int m = 0; m < 2; m++) begin
-          if (miss_valid[m] || fill_ready[m]) begin
-            fail($sformatf("miss port %0d valid %0d fill ready %0d during texture reset", m, miss_valid[m],
-                           fill_ready[m]));
+          if (miss_valid[m]) begin
+            fail($sformatf("miss port %0d valid at texture edge %0d of the reset", m, reset_low));
           end
         end
       end
@@ -1629,8 +1643,21 @@ module anatase_bcd_tb;
         finish_bench();
       end
     end
+
+    // a miss waiting on each miss port as the reset asserts
+    memory_ready_percent = '{0, 0};
+    waited = 0;
+    while (!(miss_valid[0] && miss_valid[1])) begin
+      @(posedge clk_tex);
+      waited++;
+      if (waited > 200) begin
+        fail("no miss waiting on both miss ports");
+        finish_bench();
+      end
+    end
     repeat (5) @(posedge clk_tex);
     reset_during_counter_read();
+    memory_ready_percent = '{50, 50};
 
     // requests waiting for the end of the reset, a disabled format first on port 3
     for (int p = 0; p < port_count; p++) begin
@@ -1981,26 +2008,29 @@ module anatase_bcd_tb;
   // slice s, which take every miss entry of s. The miss of t is kept waiting
   // in its miss port's output register, so port 0 stays stopped and the four
   // lines stay locked for it. Port 1 then misses in s with every entry
-  // locked and must be served once a lock is released.
-  task automatic test_all_locked();
+  // locked and must be served once a lock is released. Only the lock
+  // timeout frees an entry here, so every slice takes the role of s.
+  task automatic all_locked(int slice_s);
     int slice_t;
-    int slice_s;
     int sets [3];
     logic [33:0] held;
     logic [33:0] blocks [4];
     logic [33:0] fifth;
+    logic [33:0] probes [4];
     int held_port;
     int other;
     int fills_before;
+    int misses_before;
+    int sent;
     longint first_fill;
     longint held_since;
     longint accepted;
     int pair_a [4] = '{0, 1, 4, 5};
 
-    slice_t = pair_a[$urandom_range(3, 0)];
+    repeat (LOCK_LIFETIME) @(posedge clk_tex);
     do begin
-      slice_s = $urandom_range(7, 0);
-    end while (slice_s == slice_t);
+      slice_t = pair_a[$urandom_range(3, 0)];
+    end while (slice_t == slice_s);
     sets[0] = $urandom_range(63, 0);
     sets[1] = (sets[0] + $urandom_range(20, 1)) % 64;
     sets[2] = (sets[0] + $urandom_range(63, 21)) % 64;
@@ -2051,11 +2081,52 @@ module anatase_bcd_tb;
     if (pending[0].size() != 5) begin
       fail($sformatf("port 0 delivered %0d requests while its first miss was still held", 5 - pending[0].size()));
     end
+
+    // FOUR MISSES WITH EVERY ENTRY FREE
+    // Port 0 is still stopped, but every lock has now expired or been
+    // released by port 1's hit, so four misses in a row take all four
+    // entries and leave at once. An entry whose lock outlived its timeout
+    // would hold the fourth back until an install.
+    for (int b = 0; b < loop_bound(4); b++) begin
+      int set;
+      do begin
+        set = $urandom_range(63, 0);
+      end while (set == sets[0] || set == sets[1] || set == sets[2]);
+      probes[b] = fresh_block(pick_vector(-1), slice_s, set);
+    end
+    while (cycle < first_fill + longint'(ALL_FREE_SEND)) begin
+      @(posedge clk_tex);
+    end
+    misses_before = memory_accepted[0] + memory_accepted[1];
+    for (int b = 0; b < loop_bound(4); b++) begin
+      send(1, probes[b], 0);
+    end
+    while (pending[1].size() == 0) begin
+      @(posedge clk_tex);
+    end
+    accepted = pending[1][0].accepted;
+    sent = 0;
+    while (sent < 4 && cycle <= accepted + longint'(ALL_FREE_LIMIT)) begin
+      @(posedge clk_tex);
+      sent = memory_accepted[0] + memory_accepted[1] - misses_before;
+    end
+    if (sent < 4) begin
+      fail($sformatf("slice %0d: %0d of four misses sent within %0d cycles with every lock expired", slice_s, sent,
+                     ALL_FREE_LIMIT));
+    end else begin
+      $display("all_locked: four misses sent %0d cycles after acceptance with every lock expired", cycle - accepted);
+    end
     while (cycle < held_since + 300) begin
       @(posedge clk_tex);
     end
     memory_ready_percent = '{100, 100};
     wait_quiet(20);
+  endtask
+
+  task automatic test_all_locked();
+    for (int slice = 0; slice < slice_count; slice++) begin
+      all_locked(slice);
+    end
 
     // HIT RELEASE OF TWO LOCKS IN EVERY SLICE
     for (int slice = 0; slice < slice_count; slice++) begin
@@ -2372,6 +2443,45 @@ module anatase_bcd_tb;
              longest_write_waits[1]);
   endtask
 
+  // COUNTER READ LATENCY
+  // The request raised at the first data-phase edge crosses to clk_tex in two
+  // edges, the hold register and the acknowledge load at the third, and the
+  // acknowledge crosses back in two clk_fab edges before the edge that ends
+  // the data phase. A read therefore takes 4 wait states plus one for each
+  // fabric edge that falls between the request and the acknowledge. The
+  // fabric clock is moved by a tenth of a texture period before each read,
+  // so the shortest and the longest case are both met.
+  task automatic test_counter_latency();
+    logic [31:0] data;
+    logic error;
+    int shortest;
+    int longest;
+    int expected_shortest;
+    int expected_longest;
+    expected_shortest = 4 + int'($floor(2.0 * tex_period / fab_period));
+    expected_longest = 4 + int'($floor(3.0 * tex_period / fab_period));
+    shortest = 1 << 30;
+    longest = 0;
+    for (int i = 0; i < loop_bound(10); i++) begin
+      shift_fabric(0.1 * tex_period);
+      ahb.read(REG_HIT_COUNT, data, error);
+      if (error) begin
+        fail("counter read in the latency sweep got ERROR");
+      end
+      if (ahb.result_waits < shortest) begin
+        shortest = ahb.result_waits;
+      end
+      if (ahb.result_waits > longest) begin
+        longest = ahb.result_waits;
+      end
+    end
+    $display("counter_latency: %0d to %0d wait states over 10 fabric phases", shortest, longest);
+    if (shortest != expected_shortest || longest > expected_longest) begin
+      fail($sformatf("counter reads took %0d to %0d wait states, expected %0d to %0d", shortest, longest,
+                     expected_shortest, expected_longest));
+    end
+  endtask
+
   // MAIN
   initial begin
     string directory;
@@ -2445,6 +2555,7 @@ module anatase_bcd_tb;
       "registers": begin
         test_registers();
         test_ahb_in_force();
+        test_counter_latency();
       end
       "reset_tex": test_reset_tex();
       "reset_fab": test_reset_fab();
