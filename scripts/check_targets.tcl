@@ -192,6 +192,146 @@ foreach bterm [$block getBTerms] {
 }
 check {[llength $misplaced] == 0} "pins off their side: [llength $misplaced] [lrange $misplaced 0 5]"
 
+# PIN ORDER
+# The pin order table of the integration notes is held to the placed pins. Groups are counted along
+# their edge from its west or south end, and a group's pins run in the listed order from that end.
+set pin_table [expr {[info exists ::env(PIN_TABLE)] ? $::env(PIN_TABLE) : "doc/integration.rst"}]
+set pin_columns {order group pins edge layer span pitch}
+proc pin_table_rows {path level} {
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  set start [lsearch -exact $lines ".. list-table:: Pin order of $level"]
+  if {$start < 0} {
+    return {}
+  }
+  set rows {}
+  foreach line [lrange $lines [expr {$start + 1}] end] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![string match "   *" $line]} {
+      break
+    }
+    if {[regexp {^   \* - (.*)$} $line -> text]} {
+      lappend rows [list $text]
+    } elseif {[regexp {^     - (.*)$} $line -> text] && [llength $rows]} {
+      set row [lindex $rows end]
+      lset rows end [lappend row $text]
+    } elseif {[regexp {^       (\S.*)$} $line -> text] && [llength $rows]} {
+      set row [lindex $rows end]
+      lset row end "[lindex $row end] $text"
+      lset rows end $row
+    }
+  }
+  return $rows
+}
+proc expand_pins {text} {
+  set pins {}
+  foreach {-> token} [regexp -all -inline {``([^`]+)``} $text] {
+    if {[regexp {^(.+)\[(\d+):(\d+)\]$} $token -> name first last]} {
+      set step [expr {$last >= $first ? 1 : -1}]
+      for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+        lappend pins "$name\[$bit\]"
+      }
+    } else {
+      lappend pins $token
+    }
+  }
+  return $pins
+}
+proc pin_along {bterm side} {
+  set box [$bterm getBBox]
+  if {$side in {north south}} {
+    return [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  return [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set rows {}
+if {![file readable $pin_table]} {
+  check 0 "pin order table: $pin_table is not readable"
+} else {
+  set rows [pin_table_rows $pin_table $level]
+  set header [lindex $rows 0]
+  check {[llength $rows] > 1 && $header eq $pin_columns} \
+    "pin order table of $level in $pin_table: [expr {max([llength $rows] - 1, 0)}] groups, columns $header"
+  if {$header ne $pin_columns} {
+    set rows {}
+  }
+}
+set listed {}
+set edge_groups {}
+foreach row [lrange $rows 1 end] {
+  lassign $row order group pins edge layer span pitch
+  set group [string map {`` {}} $group]
+  set pins [expand_pins $pins]
+  set problems {}
+  if {![regexp {^([\d.]+) to ([\d.]+)$} $span -> from to]} {
+    lappend problems "span \"$span\" is not \"A to B\""
+    lassign {-1e9 1e9} from to
+  }
+  set places {}
+  foreach name $pins {
+    if {[dict exists $listed $name]} {
+      lappend problems "$name listed twice"
+    }
+    dict set listed $name 1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      lappend problems "no pin $name"
+      continue
+    }
+    set side [pin_side $bterm]
+    set pin_layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    set along [pin_along $bterm $side]
+    if {$side ne $edge} {
+      lappend problems "$name on the $side edge"
+    }
+    if {$pin_layer ne $layer} {
+      lappend problems "$name on $pin_layer"
+    }
+    if {$along < $from - 0.001 || $along > $to + 0.001} {
+      lappend problems [format "%s at %.3f um" $name $along]
+    }
+    if {[llength $places] && $along <= [lindex $places end]} {
+      lappend problems [format "%s at %.3f um, not beyond the pin before it" $name $along]
+    }
+    lappend places $along
+  }
+  if {[llength $places] > 1} {
+    set spacing [expr {([lindex $places end] - [lindex $places 0]) / ([llength $places] - 1)}]
+    if {abs($spacing - $pitch) > 0.05 * $pitch} {
+      lappend problems [format "pitch %.3f um" $spacing]
+    }
+  }
+  if {[llength $places]} {
+    dict lappend edge_groups $edge [list $order $group [expr {([lindex $places 0] + [lindex $places end]) / 2}]]
+  }
+  set message "pin group $group: [llength $pins] pins, $edge $layer, $span um at $pitch um"
+  if {[llength $problems]} {
+    append message ": [join [lrange $problems 0 3] ", "]"
+  }
+  check {![llength $problems]} $message
+}
+dict for {edge groups} $edge_groups {
+  set stated [lmap group [lsort -integer -index 0 $groups] {lindex $group 1}]
+  set placed [lmap group [lsort -real -index 2 $groups] {lindex $group 1}]
+  set message "pin groups along the $edge edge: [join $placed " / "]"
+  if {$stated ne $placed} {
+    append message ", the table has [join $stated " / "]"
+  }
+  check {$stated eq $placed} $message
+}
+set unlisted {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {
+    lappend unlisted [$bterm getName]
+  }
+}
+check {[llength $rows] > 1 && ![llength $unlisted]} \
+  "pins outside the pin order table: [llength $unlisted] [lrange $unlisted 0 5]"
+
 # CORE UTILIZATION
 # The starting utilization counts the scan-replaced netlist and the macros, before any repair.
 set start_db [odb::dbDatabase_create]
