@@ -91,7 +91,7 @@ endef
 # the top's tree before the slice is routed.
 define level_rules
 $(call stage_rules,$(1),floorplan,floorplan.odb,synth.v,flow/$(1)/floorplan.tcl flow/$(1)/pin_order.tcl,$(SLICE_EARLY_DIR))
-$(call stage_rules,$(1),pdn,pdn.odb,floorplan.odb,flow/$(1)/pdn_grid.tcl,$(SLICE_EARLY_DIR))
+$(call stage_rules,$(1),pdn,pdn.odb,floorplan.odb,flow/$(1)/pdn_grid.tcl $(wildcard flow/$(1)/pdn_pins.tcl),$(SLICE_EARLY_DIR))
 $(call stage_rules,$(1),scan,scan.odb,pdn.odb,,$(SLICE_EARLY_DIR))
 $(call stage_rules,$(1),global_place,global_place.odb,scan.odb,,$(SLICE_EARLY_DIR))
 $(call stage_rules,$(1),stitch,stitch.odb,global_place.odb,,$(SLICE_EARLY_DIR))
@@ -265,3 +265,4 @@ ci-flow: build/bcd_slice/global_place.odb
 
 clean-flow:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
+include flow/handoff.mk

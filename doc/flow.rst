@@ -141,16 +141,49 @@ the south edge below their columns. The order is in ``flow/anatase_bcd/pin_order
 Power grid
 ----------
 
-In the slice, M1 and M2 rails follow the rows, M5 straps (0.12 um, 5.4 um pitch) run over the
-core, and M6 straps (0.288 um, 5.4 um pitch) are the supply pins. Over each SRAM and its 1.08 um
-halo a macro grid puts the M5 straps at 1.08 um, each with vias down to the macro's M4 supply
-strips and up to the M6 straps that cross it. At the core's pitch a tag macro drew its current
-through a single M5 to M6 crossing. At the top the
-rails, M5 (2.7 um pitch) and M6 serve the top's own cells, an M8 and M9 mesh (1.6 um straps,
-10.8 um per rail) covers the die, and M7 straps (0.544 um, 10.8 um pitch) stack down to the top's
-M6 and, through a grid of their own placed alike in every slice, to each slice's M6 pins. The M6
-to M7 cuts use a 0.078 um pitch and the M8 to M9 cuts 0.114 um, because the default via arrays
-break the deck's V6 and V8 spacing.
+In the slice, M1 and M2 rails follow the rows, M5 straps (0.12 um, 5.4 um pitch per rail) run
+over the core, and M6 straps (0.288 um, 2.7 um pitch per rail) carry the current to the top's
+landings. The top's M7 straps cross every slice at 2.7 um per rail, and each place where one meets
+an M6 strap of its rail is a supply pin of its own (``flow/bcd_slice/pdn_pins.tcl``), 0.544 um
+wide like the M7 strap. The top's IR analysis then takes a slice's current in at every landing.
+With one pin per M6 strap, it took the current in at the pin's centre, up to 70 um from the
+nearest landing, and read 4.84% at the slices' pins (R10). Every other landing column has an M5
+strap below it, so that the landing stacks straight down to M5.
+
+Over each SRAM and its 1.08 um halo a macro grid sets the M5 straps denser: 1.08 um over the data
+macros, and 0.216 um straps at 0.648 um over the tag macros. The analysis feeds a macro's current
+in along one column at its centre, and each M4 supply strip of a macro meets an M5 strap through a
+single row of V4 cuts (11.8 ohm each), so the drop at a tag macro was set by how many cuts and how
+much M6 lay near its centre. With M6 at 5.4 um and landings every 10.8 um, a tag macro dropped
+12 mV (1.91%, R09). The grid was sized on the placed R09 slice with the macros' sign-off power
+(tag macros 4.3 mW, data macros 5.9 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - worst macro drop, VDD / VSS
+   * - R09 grid, with split pins
+     - 32.5 / 7.5 mV (a landing that no strap crossed)
+   * - M6 at 2.7 um, landings every 10.8 um, tag M5 at 0.54 um
+     - 6.0 / 4.7 mV
+   * - the same, landings every 5.4 um
+     - 4.2 / 3.7 mV
+   * - M6 0.576 um wide at 2.7 um, landings every 5.4 um, tag M5 0.216 um at 0.648 um
+     - 3.0 / 2.3 mV
+   * - M6 0.288 um at 2.7 um, landings every 2.7 um, tag M5 0.216 um at 0.648 um (built)
+     - 2.1 / 2.0 mV
+
+The wide M6 straps took 38% of M6's routing resource, and on the global route a clock leaf that
+crossed a bank column ran around it on M2 and M3, 192 ps of wire, so that slice run was stopped
+(R12). The built grid takes 25% of M6 (R09: 12.5%), with four times as many landings.
+
+At the top the rails, M5 (2.7 um pitch) and M6 serve the top's own cells, an M8 and M9 mesh
+(1.6 um straps, 10.8 um per rail) covers the die, and M7 straps (0.544 um, 10.8 um pitch) stack
+down to the top's M6. Over each slice a grid of its own, placed alike in every slice, runs M7
+straps at 2.7 um per rail onto the slice's pins. The top routes no signal on M7 over the slices
+(4,596 um of M7 in all in R11, none over a slice). The M6 to M7 cuts use a 0.078 um pitch and the
+M8 to M9 cuts 0.114 um, because the default via arrays break the deck's V6 and V8 spacing.
 
 Each rail's bumps stand on a 32.4 um square pitch (three mesh straps), each on a crossing of an
 M8 and an M9 strap of its own rail, with the other rail's bumps half a pitch away. The grid
@@ -170,9 +203,14 @@ equal count, one a chain, and walks each stripe out and back in bands so that th
 ends near its ports. The slice has eight ``clk_tex`` chains, and the top seven ``clk_tex`` chains
 and one ``clk_fab`` chain of its own flops (scan bits 64 to 71), while bits 0 to 63 pass through
 the slices. A synchronizer's first stage is never the last flop of a chain. The stage writes
-``scan_chains.txt`` with each chain's length for the shift simulation (``make scan-shift``). ``repair_design`` runs with ``scan_en`` free, so that its net gets a
-buffer tree. Timing repair holds it at 0 as the functional mode does, because with the enable free
-every scan enable path would be timed at 1 GHz, where the shift mode runs at 100 MHz.
+``scan_chains.txt`` with each chain's length for the shift simulation (``make scan-shift``).
+
+The sign-off modes hold ``scan_en`` by case analysis, 0 in the functional mode and 1 in shift.
+Every flow stage frees it instead and cuts the paths that start at the port, so that its buffer
+tree is repaired for slew at each stage and the scan-in pins are repaired for hold. With the enable
+held at 0 from the tree stage on, the tree was last repaired on the placement estimate, and the
+clock gates' SE pins at its far ends reached 0.76 ns of slew once routed, while hold repair never
+saw the scan hops that missed hold in shift mode at the top (R11).
 
 Clock tree and routing
 ----------------------
@@ -182,6 +220,12 @@ most 20 um and 16 sinks, so that no leaf crosses a macro column. A leaf buffer t
 leaves more than 15 um from the centre of its registers is then moved there with its dummy loads:
 one such buffer stood 70 um from its nine registers, whose clock pins read 117 ps of slew at SS on
 the global route, against sign-off's 60 ps at TT.
+
+A clock gate stays where placement put it, beside its enable logic, while the builder puts the
+root of the gate's tree at the centre of its registers. A gate whose only load is a tree buffer
+more than 15 um away is moved beside it: the slice's lane gate, an ICGx1, drove its root 37.7 um
+away, and on the global route that wire took 143 ps with 234 ps of slew, which left 1,755
+endpoints missing hold by up to 95 ps (R12).
 
 The macros' clock pins are taken off the clock before the tree and hung on it afterwards:
 
@@ -209,6 +253,13 @@ The macros' clock pins are taken off the clock before the tree and hung on it af
   its registers' mean arrival, and a slice its pin's arrival plus the mean arrival at the slice's
   registers, which the slice's views write beside the model (``bcd_slice_ss.latency``).
 
+At the top, before the regions are cut, the slew buffers of every net with more than 100 sinks
+are taken out and the net is buffered again by gain (``repair_design -buffer_gain``). A slice's
+response port reaches about 200 merge gates in each east port through one match gate, and
+buffered for slew alone that net was a chain of BUFx5 stages that took 420 ps and set the routed
+top's worst setup path (R11). On R11's placed top the rebuffered path from the slice pin to the
+merge gate's output took 415 ps instead of 631 ps, for 1.2% more area.
+
 Setup and hold are repaired at SS and FF after the tree with the SDC read again, so that port
 budgets follow the built tree, and again on the global route's estimate, each time followed by
 legalization and an incremental reroute. At the top the trunk's wires read slower on the global
@@ -224,11 +275,35 @@ detailed router stops after 12 iterations.
 
 ``eco.tcl`` reads the routed database with a SPEF that ``extract.tcl`` writes in a session of its
 own, since extraction drops the router's minimum-area patches from the database that it reads. It
-repairs slew and capacitance, then setup (in the slice only), then hold with 10 ps to spare, with
-the placed cells locked, and routes again only the nets of new or resized cells. At the top the
-stage passes the routed database through unrepaired, because the router walked the whole top
-again for 1,631 changed nets (32 minutes for 40% of its first pass in R08). ``finish.tcl`` places fill of both
+repairs slew and capacitance, then setup, then hold with 10 ps to spare, with the placed cells
+locked, and routes again the nets of new or resized cells. In the slice the nets of every cell
+within 3 um of a changed one lose their wires too, because the router once stopped on a pin next
+to a new buffer (DRT-1231). At the top that reach took the wires of 38,491 of 57,855 nets for 1,324
+changed cells, so there only the changed cells' own nets are routed again. The log lists the
+changed cells, the cleared nets and the stage's time. ``finish.tcl`` places fill of both
 threshold flavours and writes the hand-off database, DEF and netlists before it extracts the SPEF.
+
+The slice's timing views come from ``write_timing_model``, one corner a session, and
+``views.tcl`` corrects what the model leaves out. On R10's databases the top on the old views read
+up to 82 ps kinder than flat timing on paths into the slices, and 7 to 10 ps harsher on paths out
+of them:
+
+- The SDC's driving cell and port load are dropped before the model is written, since the top adds
+  its own. The port load had stayed in the output nets' reduction, 12 ps on ``rsp_port[0]``.
+- The clock pin gets the slew that the top's BUFx12 gives it (20 ps at SS, 14 at TT, 11 at FF)
+  instead of an ideal edge.
+- Each input's setup and hold are timed again with the SDC's derates at input slews from 10 to
+  640 ps and written as tables of the input slew, with a 320 ps limit on every input. The model
+  had written one number per check, timed from an ideal edge without derates, and the top does not
+  derate a check. A scan input reached by a 966 ps slew then read +130 ps on the views against
+  -1 ps flat.
+- Each output gets a second clock-to-output arc from its earliest path, for hold. The model writes
+  only the latest path's delay, 7 to 14 ps kind for hold at FF.
+
+With these, the top on the views stays within 2.2 ps of flat timing on the kind side at SS and FF.
+Flat timing itself took the port budgets' reference register from the mean over the slices'
+registers too, which moved every ``clk_tex`` budget 78 ps later for setup; that, not the views,
+made flat setup read -93.1 ps against -62.6 ps at the top (R10).
 
 The top starts before the slice is routed. Its placement stages read slice views written from the
 placed slice (``build/slice_early``, ideal clocks; the LEF is the same as the routed slice's,

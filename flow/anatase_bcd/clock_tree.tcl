@@ -1,4 +1,50 @@
 # Sourced by flow/scripts/cts.tcl at the top in place of one tree for the whole die.
+# FANOUT TREES
+# A slice's response port reaches about 200 merge gates in each east port through one match gate.
+# Buffered for slew at the resize stage, that net became a chain of BUFx5 stages that took 420 ps
+# and set the routed top's worst setup path (run R11). The slew buffers of every tree with more
+# than 100 sinks are taken out here and the nets are buffered again by gain, as a tree by drive
+# strength. The option is marked deprecated in this OpenROAD version, and still works.
+proc slew_buffers_below {net} {
+  set buffers {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(place|load_slew|split)[0-9]+$} [$inst getName]]} {
+      lassign [slew_buffers_below [[$inst findITerm Y] getNet]] below count
+      lappend buffers [$inst getName] {*}$below
+      incr sinks $count
+    } else {
+      incr sinks
+    }
+  }
+  return [list $buffers $sinks]
+}
+set removed {}
+set trees 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [regexp {^(place|load_slew|split)[0-9]+$} [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [slew_buffers_below $net] buffers sinks
+  if {$sinks > 100 && [llength $buffers] > 1} {
+    lappend removed {*}$buffers
+    incr trees
+  }
+}
+puts "fanout trees: $trees with [llength $removed] slew buffers taken out"
+if {[llength $removed]} {
+  remove_buffers {*}[get_cells $removed]
+}
+repair_design -slew_margin 20 -cap_margin 20 -buffer_gain 4.0
+
 # REGISTER REGIONS
 # One tree for the whole die split its sinks by count, not by place, and hung a leaf of fill
 # registers at x = 20 um on a branch at x = 440 um. After repair that leaf was clocked through

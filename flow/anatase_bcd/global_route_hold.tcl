@@ -189,7 +189,9 @@ report_corners "after the clock balance"
 global_route -start_incremental
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100
-if {[catch {repair_timing -hold -hold_margin 10} message]} {
+# R11 read FF hold -21.9 ps here and -17.6 ps once extracted, so the margin is 20 ps, to leave the
+# routed ECO little to repair.
+if {[catch {repair_timing -hold -hold_margin 20} message]} {
   puts "global_route: hold repair stopped: $message"
 }
 detailed_placement

@@ -33,16 +33,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SLICE GRID
-# Each slice gets its own M7 straps at the same place in the slice, so that the landings on its M6
-# supply pins are equal in all eight copies and match the sources of the slice's own IR run.
-set landing_offset 5.4
-set landing_step 1.088
+# Each slice gets its own M7 straps at the same place in the slice, one of each rail every 2.7 um,
+# over the slice's M6 supply pins. The top routes no signal on M7 over the slices (R11), so the
+# landings can be as dense as the slice's own IR drop needs.
 # The spine's first row starts 1.1 um above the lower slices, so its VSS rail lay 11 nm outside a
 # 1.08 um halo and got no vias over the slices. The halo above and below a slice is half a rail pitch.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells bcd_slice -halo {1.08 0.54 1.08 0.54} \
   -grid_over_boundary
-add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset $landing_offset \
-  -starts_with POWER
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 2.7 -starts_with POWER
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid slices -layers {M7 M8}
 
@@ -108,26 +106,18 @@ close $file
 puts "bumps: [llength [dict get $bumps VDD]] VDD, [llength [dict get $bumps VSS]] VSS"
 
 # SLICE LANDINGS
-# The slice's IR run is fed where these M7 straps cross its M6 pins, in the slice's own frame.
+# Each of the slice's M6 supply pins is one landing, so the slice's IR run is fed at their centres.
 set slice_master [[ord::get_db] findMaster bcd_slice]
-set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
-dict set landing_x VDD [lattice $landing_offset $mesh_pitch $landing_offset [expr {$slice_width - 1.0}]]
-dict set landing_x VSS [lattice [expr {$landing_offset + $landing_step}] $mesh_pitch \
-  [expr {$landing_offset + $landing_step}] [expr {$slice_width - 1.0}]]
 set landings {}
 foreach net {VDD VSS} {
-  set term [$slice_master findMTerm $net]
-  foreach pin [$term getMPins] {
+  foreach pin [[$slice_master findMTerm $net] getMPins] {
     foreach box [$pin getGeometry] {
       if {[[$box getTechLayer] getName] ne "M6"} {
         continue
       }
+      set x [format %.3f [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
       set y [format %.3f [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-      foreach x [dict get $landing_x $net] {
-        if {$x > [ord::dbu_to_microns [$box xMin]] && $x < [ord::dbu_to_microns [$box xMax]]} {
-          dict lappend landings $net [list M6 $x $y]
-        }
-      }
+      dict lappend landings $net [list M6 $x $y]
     }
   }
 }

@@ -5,22 +5,30 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M6 straps are the supply pins, where the top's M7 stacks land.
-define_pdn_grid -name core -voltage_domains CORE -pins M6
+# The top lands an M7 strap of each rail every 2.7 um (VDD at x = n * 2.7 um, VSS 1.088 um right
+# of it). Every other landing column has an M5 strap under it, so that the landing is a straight
+# V5/V6 stack down to M5. A macro's current travels sideways on M6 to the nearest landing, and
+# with landings every 10.8 um a tag macro dropped 12 mV (R09).
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.968 -pitch 5.4 -offset 4.32 -starts_with POWER
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# MACRO GRID
-# Over the SRAMs the M5 straps stand five times as dense as in the core, so that each M4 supply
-# strip of a macro gets a via every 1.08 um and many paths up to the core's M6 straps. At the core's
-# 5.4 um pitch a tag macro drew its current through one M5 to M6 crossing and dropped 2.77% (R05).
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_128x64 fakeram7_64x28} \
-  -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+# MACRO GRIDS
+# The analysis feeds a macro's whole current in along one column at its centre, and each M4
+# supply strip meets an M5 strap through a single row of V4 cuts at 11.8 ohm each. Dense M5 over
+# the macros spreads that current over many cuts. The tag macros draw almost as much as a data
+# macro on a third of its area, so their straps are nearly twice as wide.
+define_pdn_grid -name tag_sram -voltage_domains CORE -macro -cells fakeram7_64x28 -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid tag_sram -layer M5 -width 0.216 -spacing 0.072 -pitch 0.648 -offset 0.1
+add_pdn_connect -grid tag_sram -layers {M4 M5}
+add_pdn_connect -grid tag_sram -layers {M5 M6}
+
+define_pdn_grid -name data_sram -voltage_domains CORE -macro -cells fakeram7_128x64 -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid data_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid data_sram -layers {M4 M5}
+add_pdn_connect -grid data_sram -layers {M5 M6}

@@ -57,6 +57,19 @@ proc set_wires {} {
 
 # The SDC adds a reference pin to the port delays once the tree is built.
 set ::clock_tree_built 0
+# The modes hold scan_en by case analysis, so the stages from the tree on saw a constant net.
+# repair_design left its tree as placed, and clock gates' SE pins at its far ends reached 0.76 ns of
+# slew once routed. Hold repair never saw the scan-in pins, and the scan hops between the top's clock
+# gate groups missed hold in shift mode (both in run R11). The enable is therefore free in the flow,
+# so that its tree is repaired for slew and the scan-in pins for hold. Its own paths into the SE
+# pins are never timed at sign-off, where both modes hold it constant, and are left out here too.
+proc read_constraints {} {
+  global level
+  read_sdc constraints/$level.func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
+
 proc load_stage {stage} {
   global out_dir level
   read_db $out_dir/$stage.odb
@@ -64,7 +77,7 @@ proc load_stage {stage} {
   if {$::clock_tree_built} {
     estimate_parasitics -placement
   }
-  read_sdc constraints/$level.func.sdc
+  read_constraints
   choose_cells
 }
 

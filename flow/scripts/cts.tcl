@@ -105,6 +105,38 @@ foreach net [$block getNets] {
 puts "leaf buffers moved to their registers: $moved"
 detailed_placement
 
+# CLOCK GATES AT THEIR TREES
+# A clock gate stays where placement put it, beside its enable logic, while the tree builder puts
+# the root of the gate's tree at the centre of its registers. In one slice run the decoder's lane
+# gate, an ICGx1, drove its root 37.7 um away, and on the global route that wire took 143 ps with
+# 234 ps of slew, so the three lanes were clocked late and 1,755 endpoints missed hold by up to
+# 95 ps. A gate whose only load is a tree buffer more than 15 um away is moved beside it. In that
+# run the gate had moved 43 um between placement and the end of this stage, so the check follows
+# the legalization above.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [[lindex $loads 0] getAvgXY] found root_x root_y
+  lassign [[$inst findITerm GCLK] getAvgXY] found x y
+  if {(abs($x - $root_x) + abs($y - $root_y)) / $microns > 15.0} {
+    $inst setLocation [expr {int($root_x)}] [expr {int($root_y)}]
+    incr gates_moved
+  }
+}
+puts "clock gates moved to their trees: $gates_moved"
+detailed_placement
+
 # CLOCK ARRIVAL AT SS, IN PS
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -229,7 +261,7 @@ global_connect
 # TIMING WITH THE BUILT TREE
 set ::clock_tree_built 1
 estimate_parasitics -placement
-read_sdc constraints/$level.func.sdc
+read_constraints
 choose_cells
 estimate_parasitics -placement
 

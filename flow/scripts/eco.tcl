@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
-set_thread_count 8
+set_thread_count [expr {$level eq "anatase_bcd" ? 12 : 8}]
+set eco_start [clock seconds]
 
 # EXTRACTED TIMING
 # The routed database is extracted in a session of its own and read here as SPEF, since extraction
@@ -13,16 +14,6 @@ foreach corner {ss ff} {
   read_spef -corner $corner $out_dir/detail_route.spef
 }
 report_corners "routed, extracted"
-
-# At the top the ECO is passed through. Its repair changed 1,622 cells (mostly slew buffers and
-# resizing), and the reroute of their 1,631 nets walked the whole top again: 32 minutes for 40% of
-# the router's first pass, with 2,000 violations (run R08). The top goes to finish as routed until
-# the reroute can be confined to the changed nets.
-if {$level ne "bcd_slice"} {
-  puts "eco: the top is passed through unrepaired"
-  write_db $out_dir/eco.odb
-  exit
-}
 
 # REPAIR
 # The routed database is repaired against its own extraction: slew and capacitance first, then
@@ -43,11 +34,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-# The top's setup misses lie in the response merge's depth, which repair on the global route left at
-# -68 ps after ten minutes (run R08), so the top's ECO repairs slew and hold only.
-if {$level eq "bcd_slice"} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100
-}
+repair_timing -setup -setup_margin [expr {$level eq "bcd_slice" ? 5 : 0}] -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin 10} message]} {
   puts "eco: hold repair stopped: $message"
 }
@@ -58,18 +45,30 @@ foreach inst $placed {
   }
 }
 set changed 0
+set added 0
+set changes [open $out_dir/eco_changes.txt w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
+    puts $changes "added $name $master"
+    incr added
+    incr changed
+  } elseif {[dict get $before $name] ne $master} {
+    puts $changes "resized $name [dict get $before $name] $master"
     incr changed
   }
 }
-puts "eco: $changed new or resized cells"
+close $changes
+puts "eco: $changed new or resized cells, $added of them new (eco_changes.txt)"
+report_corners "repaired, before the route"
 if {$changed} {
-  # Nets on a new or resized cell lose their wires and are routed again, and so do the nets of
-  # every cell within 3 um of one. The router stopped on a register's scan pin next to a new
+  # Nets on a new or resized cell lose their wires and are routed again, and in the slice so do the
+  # nets of every cell within 3 um of one. The router stopped on a register's scan pin next to a new
   # buffer, a pin of a net that the repair had not touched (DRT-1231, run R09). If it stops so
-  # again, the nets within 10 um lose their wires as well and the route is run once more.
+  # again, the nets within 10 um lose their wires as well and the route is run once more. At the
+  # top a 3 um reach took the wires of 38,491 of 57,855 nets for 1,324 changed cells, so only the
+  # changed cells' own nets are cleared there.
   proc clear_wires {block before reach} {
     set bin [expr {20.0 * [$block getDbUnitsPerMicron]}]
     set boxes {}
@@ -91,6 +90,11 @@ if {$changed} {
     }
     set cleared 0
     foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set own [expr {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]}]
+      if {$reach < 0 && !$own} {
+        continue
+      }
       set box [$inst getBBox]
       set near 0
       foreach key [list [expr {int([$box xMin] / $bin)}]_[expr {int([$box yMin] / $bin)}] \
@@ -109,7 +113,7 @@ if {$changed} {
           break
         }
       }
-      if {!$near} {
+      if {!$near && !$own} {
         continue
       }
       foreach iterm [$inst getITerms] {
@@ -123,7 +127,8 @@ if {$changed} {
     return $cleared
   }
   set microns [$block getDbUnitsPerMicron]
-  puts "eco: wires removed from [clear_wires $block $before [expr {3 * $microns}]] nets"
+  set reach [expr {$level eq "bcd_slice" ? 3 : -1}]
+  puts "eco: wires removed from [clear_wires $block $before [expr {$reach * $microns}]] nets"
   global_route -end_incremental
 
   set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
@@ -138,4 +143,5 @@ if {$changed} {
   global_route -end_incremental
 }
 # The finish stage extracts the result and reports its slack.
+puts "eco: [expr {[clock seconds] - $eco_start}] s"
 write_db $out_dir/eco.odb

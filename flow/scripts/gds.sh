@@ -25,3 +25,17 @@ $python $FLOW_HOME/util/generate_klayout_tech.py --template $platform/KLayout/as
 GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$level -rd in_def=$out/final.def \
   -rd in_files="$gds" -rd seal_file= -rd out_file=$out/final.gds -rd tech_file=$out/klayout.lyt \
   -rd layer_map= -r $FLOW_HOME/util/def2stream.py
+
+# The stream carries the time it was written in its library and cell headers. Written again without
+# them, the same database gives the same bytes, so a rebuilt slice GDS stays the one signed off.
+$python - "$out/final.gds" <<'PYTHON'
+import sys
+import klayout.db as db
+
+layout = db.Layout()
+layout.read(sys.argv[1])
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(sys.argv[1] + ".tmp", options)
+PYTHON
+mv $out/final.gds.tmp $out/final.gds
