@@ -234,7 +234,8 @@ power-sources: build/anatase_bcd/pdn.odb
 		cat build/anatase_bcd/slice_landings.toml; } > signoff/bcd_slice.sources.toml
 
 # SIGN-OFF
-# Every level to GDS, the sign-off command at each level, slice first, then the project's own checks.
+# Every level to GDS, the sign-off command at each level, slice first, then the project's own checks
+# and the hand-off views.
 # A failing check does not stop the others; the target fails at the end if any did.
 signoff: abstract-bcd_slice gds-anatase_bcd
 	@status=0; \
@@ -249,6 +250,7 @@ signoff: abstract-bcd_slice gds-anatase_bcd
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory check-targets-final-bcd_slice || status=1; \
 	$(MAKE) --no-print-directory check-targets-final-anatase_bcd || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 model:
