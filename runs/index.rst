@@ -139,3 +139,23 @@ slices).
      - 0 (router); drc not run
      - 140,328
      - RTL of 4233c74 / flow of 45d6b0d, slice views from R09's global route
+   * - `R12 <r12_slice_fourth_pass.rst>`_
+     - ``bcd_slice``
+     - GDS, views and ``signoff run --record`` (OPEN: ir); two earlier runs stopped at global route
+     - +5.3 in ``signoff run`` (+1.9 at global route)
+     - 0
+     - +7.8 at FF in ``signoff run``
+     - 0
+     - 0 (router), drc passes
+     - 9,363
+     - RTL of 4233c74 / flow of fb316d7
+   * - `R13 <r13_top_fifth_pass.rst>`_
+     - ``anatase_bcd``
+     - global route (no detailed route in the session)
+     - -67.4 at global route
+     - -2,198 at global route
+     - +10.1 at FF, global route
+     - 0
+     - not run
+     - 141,450 at global route
+     - RTL of 4233c74 / flow of fb316d7, slice views from R12's global route
