@@ -8,9 +8,8 @@ edge, texels leave on the east edge, the AHB-Lite slave sits on the north edge a
 on the south edge. The top routes signals on M2 to M7 and the slices on M2 to M6, and M8 and M9
 carry only power.
 
-These notes are written for the team that places the block. Every measured figure names the run
-record it comes from (R01 to R11 in the run table), and each figure is given once, in the table of
-its section, so that the next runs can update it in one place.
+Every measured figure names the run record it comes from (R01 to R13 in the run table), and each
+figure is given once, in the table of its section.
 
 Hand-off files
 --------------
@@ -355,20 +354,20 @@ port budgets count from.
      - value
      - run
    * - slice, mean ``clk_tex`` arrival at its registers (``.latency``), SS / TT / FF
-     - 255.1 / 193.1 / 158.2 ps
-     - R09
+     - 253.0 / 191.3 / 156.8 ps
+     - R12
    * - slice Liberty, min and max clock tree path (rise), SS / TT / FF
-     - 197.0 and 306.5 / 152.4 and 231.1 / 127.0 and 189.2 ps
-     - R09 views
-   * - slice, port registers from the mean arrival (limit 50 ps)
-     - at most 42.5 ps at SS (TT and FF not recorded)
-     - R09
+     - 180.2 and 310.9 / 135.2 and 248.4 / 110.6 and 213.3 ps
+     - R12 views
+   * - slice, port registers from the mean arrival (limit 50 ps), SS / TT / FF
+     - 23.2 / 17.8 / 15.1 ps
+     - R12
    * - top, trunk target of the tree stage at SS
-     - 778 ps
-     - R11
+     - 752.3 ps
+     - R13
    * - top, feeds after the balance on the global route, SS
-     - 735 to 759 ps
-     - R11
+     - 667 to 690 ps
+     - R13
    * - top, mean ``clk_tex`` arrival at its registers, SS
      - 824.8 ps (R11 not recorded)
      - R10
@@ -489,14 +488,16 @@ points.
   directions, which gives 200 VDD and 190 VSS bumps.
 - M8 and M9: a mesh over the whole die, 1.6 um straps at 10.8 um per rail, VDD and VSS
   alternating every 5.4 um from an offset of 2.0 um.
-- M7: 0.544 um straps at 10.8 um per rail, down to the top's own M6 and to each slice's M6 supply
-  pins. Each slice gets M7 straps at the same place in every copy, so that its landings match the
-  sources of the slice's own IR run.
-- Slice: M6 supply pins of 0.288 um at 5.4 um, M5 at 5.4 um (1.08 um over the SRAMs), M1 and M2
-  rails. The top's own cells use M5 at 2.7 um.
+- M7: 0.544 um straps at 10.8 um per rail down to the top's own M6, and over each slice at
+  2.7 um per rail onto the slice's supply pins. Each slice gets its M7 straps at the same place in
+  every copy, so that its landings match the sources of the slice's own IR run.
+- Slice: one M6 supply pin, 0.544 by 0.288 um, at each landing (2,113 VDD and 2,089 VSS), on M6
+  straps of 0.288 um at 2.7 um per rail, M5 at 5.4 um (1.08 um over the data SRAMs, 0.648 um over
+  the tag SRAMs), M1 and M2 rails. The top's own cells use M5 at 2.7 um.
 
 The static drop allowed is 2% per rail at SS (12.6 mV at 0.63 V), shared as 0.5% for the slice
-and 1.5% for the top. Both levels miss their share.
+and 1.5% for the top. The slice misses its share, and the top's figure in sign-off predates the
+split pins.
 
 .. list-table:: Power and static IR drop at SS
    :header-rows: 1
@@ -511,20 +512,21 @@ and 1.5% for the top. Both levels miss their share.
      - 1.5 mW
      - sign-off limits of the slice
    * - slice power
-     - 83.9 mW
-     - R09
+     - 84.0 mW
+     - R12
    * - top power with the eight slices
      - 703.2 mW, 671.2 mW of it in the slices
      - R10
    * - slice drop, VDD / VSS (limit 0.5%)
-     - 1.91% (12 mV) / 1.16% (7.3 mV), at a tag macro
-     - R09 (unchanged since R07)
+     - 0.55% (3.44 mV) / 0.80% (5.04 mV), in standard-cell rows beside a tag macro
+     - R12
    * - top drop, VDD / VSS (limit 1.5%)
-     - 4.84% (30.5 mV) / 4.04% (25.5 mV), at slice pins
-     - R10, unchanged in R11
+     - 4.84% (30.5 mV) / 4.04% (25.5 mV), at slice pins, in sign-off; 0.30% / 0.35% estimated on
+       the placed top with split slice pins
+     - R10 (sign-off), R13 (estimate)
    * - sum of both levels, VDD / VSS (limit 2%)
-     - 6.75% / 5.20%
-     - R09 and R10
+     - 0.85% / 1.15% with the top's estimate
+     - R12 and R13
 
 Scan
 ----
@@ -551,8 +553,8 @@ the clocks stopped or slowed.
    * - slice
      - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 8 on ``clk_tex``
-     - 524 to 525
-     - R09
+     - 535 to 536
+     - R12
    * - top, its own flops
      - ``scan_en``, ``scan_in[71:64]``, ``scan_out[71:64]``
      - 7 on ``clk_tex``, 1 on ``clk_fab``
@@ -562,10 +564,10 @@ the clocks stopped or slowed.
      - ``scan_in[63:0]``, ``scan_out[63:0]``
      - 64 on ``clk_tex``
      - as the slice
-     - R09
+     - R12
 
-The shift simulation of the routed netlists passed all 8 slice chains (R09) and all 72 top chains
-(R10). It was not run on R11.
+The shift simulation of the routed netlists passed all 8 slice chains (R12) and all 72 top chains
+(R10). It was not run on R11 or R13, which has no routed netlist.
 
 Performance
 -----------
@@ -604,11 +606,13 @@ These figures rest on models or abstracts and are estimates, not measurements of
 - Every timing figure through an SRAM. The fakeram views are typical only (218 ps clock to output,
   50 ps setup and hold) and carry a 10% derate at SS and FF. This covers the slice's slack, the
   slice Liberty's arcs and the top's and flat timing through the slices.
-- The top's timing in R10 and R11, which rests on slice views written from R09's global route,
-  not from the routed slice. Flat timing over both levels' netlists and SPEF is the check of that.
+- The top's timing in R10, R11 and R13, which rests on slice views written from the slice's
+  global route, not from the routed slice. Flat timing over both levels' netlists and SPEF is the
+  check of that.
 - Wire parasitics at SS and FF, since one extraction model serves every corner (see SPEF).
 - Every power and IR figure, because the SRAM powers are assumed (Power and static IR drop table),
-  and the top's IR run takes each slice's current in at the middle of its pin shapes.
+  and the top's IR run takes each slice's current in at its supply pins, one at each landing of
+  the top's M7 straps (4,202 in each slice since R12).
 - The SRAM layout. The kit has no layout for the fakeram macros, so the GDS holds them as empty
   cells, and drc, lvs and density leave them out.
 
@@ -634,25 +638,25 @@ flat timing checks. Clock skew and IR drop figures are in their tables above.
      - 0.760 ns, 18 pins at SS
      - R11
    * - flat timing over both levels, functional mode
-     - setup -93.9 ps at SS, hold -19.6 ps at SS and -17.6 ps at FF
+     - setup -93.9 ps at SS, hold -19.6 ps at SS and -17.6 ps at FF; the setup figure counts the
+       port budgets from a reference that includes the slices' registers, 78 ps later than the
+       top's own (found on R10's databases)
      - R11
    * - flat timing, shift mode
      - hold -34.0 ps at SS and -15.3 ps at FF
      - R11
+   * - top setup at SS at the global route
+     - -67.4 ps, 50 endpoints, the fill path and the miss registers behind the west ports
+     - R13
    * - slice setup at SS / hold at FF
-     - +15.7 ps / +8.8 ps, met
-     - R09
-   * - slice RTL comparison
-     - 1,059 of 4,369 next states unproved
-     - R09
+     - +5.3 ps / +7.8 ps, met
+     - R12
 
-- The top's ECO passes the routed database through, so nothing is repaired on the extraction yet.
-  The setup, hold and slew rows above wait for that repair.
-- The slice RTL comparison fails on flops that synthesis merged or recoded. The synthesis now
-  keeps every flop, which proves every register of a synthesized slice, but neither level has been
-  rebuilt through layout with it.
-- Static IR drop misses its share at both levels and in their sum, and the slice's own sign-off
-  stays open, which leaves the top's ``levels`` check open.
+- The top's ECO stage now repairs the extraction and reroutes the changed cells' nets, but it has
+  not run at the top yet. R13 stopped at the global route, where hold is met and no slew miss is
+  left.
+- The slice's static IR drop misses its 0.5% share in standard-cell rows beside a tag macro, and
+  the slice's own sign-off stays open, which leaves the top's ``levels`` check open.
 - The port register skew at SS and the texel registers' spread in the target check stand in the
   Clock figures table.
 - The SDC files source the sign-off tool's SDC helper for ``at_mean_arrival``, which refers the

@@ -18,32 +18,32 @@ is a hardened partition placed eight times under the top `anatase_bcd`.
 The design is not signed off. The RTL was frozen at commit 112781e and changed twice since, each
 for a report line recorded in the specification: an east merge register that brings the hit
 latency to 8 cycles, and slice checks that wait for the first reset. The slice of the current RTL
-is built to GDS and views, and its `signoff run` passes every check but rtl and ir (SIGNOFF OPEN,
-run record R09). The top of the current RTL is routed to GDS with no router violation and its full
-`signoff run` has run (R10): drc, lvs, gate simulation, rtl, equiv and structure pass, and setup,
-hold, port skew, slew, IR drop and the slice level stand open in `signoff/pending`. R11 moves the
-clock gates' taps onto the clock trunk and reaches -57.5 ps of setup and -17.6 ps of hold at FF in
-`signoff run --only`. The synthesis now keeps every flop and leaves the FSM pass off, which proves
-every register of a synthesized slice against the RTL; neither level has been rebuilt with it yet.
-Bench figures are from the testbench at commit fc6ab9e.
+and flow is built to GDS and views (run R12), and its `signoff run --record` passes every check
+but ir (SIGNOFF OPEN): the rtl check now pairs every register, and the IR drop fell from 1.91% to
+0.55% VDD and 0.80% VSS against 0.5%, at standard-cell rows beside a tag macro. The top was last
+routed to GDS in R10 and R11 (`signoff run` open on setup, hold, port skew, slew, IR drop and the
+slice level). R13 builds it again to the global route with split slice supply pins, rebuffered
+response merge nets, corrected slice views and hold repaired with a margin: setup -67.4 ps on the
+fill path, hold met, and an estimated IR drop of 0.30% VDD and 0.35% VSS. Bench figures are from
+the testbench at commit fc6ab9e.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | hit latency, west request register to east texel register | at most 12 cycles | 8 cycles | bench `workload` |
 | sustained conflict-free hits | 1 request per port per cycle | 1.0 | bench `workload` |
 | BC6H and BC7 decode, reserved modes included | bit-exact | 512 vectors in every slice, decoder unit bench at 4, 3 and 2 lanes | bench `modes`, `tests/decoder` |
-| `clk_tex` setup at SS, 30 ps uncertainty, 5% OCV | 1.0 GHz | slice: +15.7 ps in `signoff run`; top: -62.6 ps in `signoff run` (R10, 134 endpoints, slice response to the east merge), -57.5 ps in R11; flat across both levels -93.1 ps (R10) | R09, R10, R11 |
-| hold at SS and FF | no violation | slice: +8.8 ps at FF in `signoff run`; top: -25.7 ps at FF and -25.1 ps at SS in `signoff run` (R10), -17.6 ps at FF and -14.5 ps at SS in R11, with the top's ECO passed through | R09, R10, R11 |
-| slice cells | about 27,000 planned | 27,272 synthesized (LANES = 3) | R09 |
+| `clk_tex` setup at SS, 30 ps uncertainty, 5% OCV | 1.0 GHz | slice: +5.3 ps in `signoff run` (R12); top: -62.6 ps in `signoff run` (R10), -57.5 ps in R11, -67.4 ps at global route in R13 (50 endpoints, the fill path and the miss registers behind the west ports); flat across both levels -93.1 ps (R10) | R10, R11, R12, R13 |
+| hold at SS and FF | no violation | slice: +7.8 ps at FF in `signoff run` (R12); top: -25.7 ps at FF in `signoff run` (R10), -17.6 ps at FF in R11, met at global route in R13 (+10.1 ps at FF) | R10, R11, R12, R13 |
+| slice cells | about 27,000 planned | 27,598 synthesized (LANES = 3, every flop kept) | R12 |
 | top cells of its own | 17,000 planned | 29,146 synthesized | R10 |
-| slice starting utilization | 54% | 53.9% (frozen outline 142.18 x 116.10 um, 16,507 um2) | R09 |
+| slice starting utilization | 54% | 54.2% (frozen outline 142.18 x 116.10 um, 16,507 um2) | R12 |
 | outline | near 2:1 | 638.73 x 328.55 um (1.94:1, 209,855 um2) | R10 |
 | plain channels between slices | at most 12 um | 10.0 um (9.98 to 10.03) | R10 |
-| SLVT share | at most 28% of cells | slice 0.6% routed; top 2.2% routed, 0.9% over both levels | R09, R10 |
-| routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top routed on M2 to M7 with no violation | R09, R10, R11 |
-| scan | full scan, chains by domain | slice 8 chains of 525 flops, the shift simulation passes on the routed netlist (R09); top 7 `clk_tex` chains and 1 `clk_fab` chain, all 72 chains pass on the routed top | R09, R10 |
+| SLVT share | at most 28% of cells | slice 0.6% routed (R09); top 2.2% routed, 0.9% over both levels (R10) | R09, R10 |
+| routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation (R12); top routed on M2 to M7 with no violation (R10, R11) | R10, R11, R12 |
+| scan | full scan, chains by domain | slice 8 chains of 535 and 536 flops, the shift simulation passes on the routed netlist (R12); top 7 `clk_tex` chains and 1 `clk_fab` chain, all 72 chains pass on the routed top (R10) | R10, R12 |
 | port register skew | at most 50 ps from the mean | slice at most 42.5 ps at SS (R09); top 66.5 ps at SS in `signoff run`, met at TT and FF (R10; R08: 191 ps), met at every corner in R11; the texel registers span 106.8 ps at SS in the target check | R09, R10 |
-| static IR drop | at most 2% per rail (0.5% slice, 1.5% top) | slice 1.91% (12 mV at a tag macro) in `signoff run`; top 4.84% VDD and 4.04% VSS at slice pins (R10; R08: 21.4% VSS) | R09, R10 |
+| static IR drop | at most 2% per rail (0.5% slice, 1.5% top) | slice 0.55% VDD and 0.80% VSS in `signoff run` (R12; R09: 1.91%); top 4.84% VDD and 4.04% VSS in `signoff run` (R10), 0.30% and 0.35% estimated on R13's placed top with split slice pins | R10, R12, R13 |
 
 ## Status
 
@@ -53,28 +53,26 @@ Closed:
   register writes complete only once their change is in force
 - Murphi models (`make model`), bit-exact reference model and vectors
 - the whole RTL at full size; the testbench's twelve runs pass, with coverage of 99.3% of lines
-  and branches at the top and 26 of 30 mutants caught (both in CI)
+  and branches at the top and 27 of 30 drawn mutants caught (both in CI); the three survivors
+  of R10's run that no test catches are argued equivalent in `tests/README.rst`
 - the four-state simulation in Icarus (in CI), the scan shift simulation, flat timing and the
-  target checks, each seen to fail on a bad input
+  target checks, each seen to fail on a bad input; the target check also holds the pin order of
+  `doc/integration.rst` to the placed pins
 - the slice from synthesis to GDS and views by `make`, routed with no violation; its `signoff run`
-  passes every check but rtl and ir (R09)
+  passes every check but ir (R12), rtl included
 - the top of the current RTL routed to GDS with no violation (R10, R11); its full `signoff run`
   (R10) passes drc on 423 windows, lvs, the 24 gate simulations, rtl, equiv, structure, macros,
   crossings and mutants, and all 72 scan chains shift on its routed netlist
+- `make handoff` collects the views of both levels from the final databases
 
-Open:
-- slice, in `signoff/pending`: rtl (1,059 of 4,369 next states unproved, R09) and IR drop 1.91%
-  against 0.5% at a tag macro. The rtl cause is found: Yosys merged flops with equal contents and
-  recoded two unreset decoder fields to one-hot. The synthesis now keeps every flop with the FSM
-  pass off; a synthesized slice netlist then proves 4,421 of 4,421 registers, but the slice has
-  not been rebuilt through layout with it
-- top, in `signoff/pending` (R10): setup -62.6 ps, hold -25.7 ps at FF, port skew 66.5 ps at SS,
-  slew at the clock gates' test enables (0.785 ns), IR drop 4.84% VDD and 4.04% VSS at the slices'
-  pins, and the slice level. The top's ECO is still passed through; a repair of hold and slew on the
-  routed extraction is the next step
-- flat timing (-93.1 ps setup, -25.7 ps hold at FF) and the IR sum of slice and top (6.75% VDD)
-  against 2% fail
-- the texel registers' skew at SS in the target check (106.8 ps)
+Open, in `signoff/pending`:
+- slice: IR drop 0.55% VDD and 0.80% VSS against 0.5%, in standard-cell rows inside the tag
+  macros' grid halo, whose rails are fed sideways (R12)
+- top (R10, last signed): setup, hold, port skew, slew, IR drop and the slice level. R13 has not
+  been routed: at its global route setup misses by 67.4 ps on the fill path from the west ports
+  into the slices, hold is met, no slew miss is left, and the IR drop is estimated at 0.35%. The
+  top's ECO stage is now a real repair, not yet run at the top
+- flat timing and the IR sum, and the texel registers' skew in the target check, all from R10
 
 ## Use
 
