@@ -86,3 +86,17 @@ foreach span $channel_spans {
   create_blockage -region [list [lindex $span 0] $column_bottom [lindex $span 1] $core_top] \
     -max_density $channel_density
 }
+
+# MACRO HALOS
+# The power grid leaves a 1.08 um halo round each macro (the macro grids' -halo in pdn_grid.tcl):
+# the core grid's M5 straps stop at its edge and the macro grids' straps cover only the macro, so
+# the M2 rails of a row inside it are fed sideways. Cells there dropped 5.04 mV (R12, against
+# 3.15 mV allowed). A hard placement blockage over each halo keeps cells out of it.
+foreach name [concat $data_macros $tag_macros] {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  set x1 [expr {max($core_left, [ord::dbu_to_microns [$box xMin]] - $macro_halo)}]
+  set y1 [expr {max($core_bottom, [ord::dbu_to_microns [$box yMin]] - $macro_halo)}]
+  set x2 [expr {min($core_right, [ord::dbu_to_microns [$box xMax]] + $macro_halo)}]
+  set y2 [expr {min($core_top, [ord::dbu_to_microns [$box yMax]] + $macro_halo)}]
+  create_blockage -region [list $x1 $y1 $x2 $y2]
+}

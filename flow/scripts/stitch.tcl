@@ -174,6 +174,61 @@ proc snake {column upward} {
   return $order
 }
 
+# CLOCK GATE GROUPS
+# A scan hop between flops whose clocks part high in the tree has the whole uncommon clock path
+# under the derates, and a hold miss at the SI pin that a buffer chain then mends (R13: 7,478 of
+# 21,791 hold buffers at the top ended at scan inputs). A chain therefore visits each clock gate's
+# flops in one run, so that its hops stay under one gate. Flops that no gate clocks stand as groups
+# of one and are walked by location as before.
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set gate [$driver getInst]
+    if {[string match {ICG*} [[$gate getMaster] getName]]} {
+      return [$gate getName]
+    }
+    if {![is_buffer $gate]} {
+      return ""
+    }
+    set net [input_net $gate]
+  }
+  return ""
+}
+
+proc grouped_snake {column upward} {
+  set groups {}
+  set points {}
+  foreach flop $column {
+    set gate [clock_gate [lindex $flop 0]]
+    if {$gate eq ""} {
+      lappend points $flop
+    } else {
+      dict lappend groups $gate $flop
+    }
+  }
+  dict for {gate members} $groups {
+    set xs [lmap flop $members {lindex $flop 1}]
+    set ys [lmap flop $members {lindex $flop 2}]
+    set n [llength $members]
+    lappend points [list [list group $gate] [expr {round(([tcl::mathop::+ {*}$xs]) / double($n))}] \
+      [expr {round(([tcl::mathop::+ {*}$ys]) / double($n))}]]
+  }
+  set order {}
+  foreach point [snake $points $upward] {
+    set name [lindex $point 0]
+    if {[llength $name] == 2 && [lindex $name 0] eq "group"} {
+      lappend order {*}[snake [dict get $groups [lindex $name 1]] $upward]
+    } else {
+      lappend order $point
+    }
+  }
+  return $order
+}
+
 proc port_center {name} {
   set box [[[ord::get_db_block] findBTerm $name] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -203,8 +258,8 @@ dict for {domain bits} $plan {
     set ys [lmap flop $stripe {lindex $flop 2}]
     set middle [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
     set upward [expr {[lindex [port_center "scan_out\[$bit\]"] 1] <= $middle}]
-    set order [concat [snake [lrange $stripe 0 [expr {$half - 1}]] $upward] \
-      [snake [lrange $stripe $half end] [expr {!$upward}]]]
+    set order [concat [grouped_snake [lrange $stripe 0 [expr {$half - 1}]] $upward] \
+      [grouped_snake [lrange $stripe $half end] [expr {!$upward}]]]
     set order [lmap flop $order {lindex $flop 0}]
 
     # A synchronizer's first stage is swapped inward at the end of a chain, and at its start where
