@@ -18,7 +18,7 @@ floorplan         ``flow/scripts/floorplan.tcl``      outline, macros, budgets, 
 power grid        ``flow/scripts/pdn.tcl``            grid of the level, connectivity check
 scan replacement  ``flow/scripts/scan.tcl``           DFFHQNx1 swapped to SDFHx1, SE on ``scan_en``
 global placement  ``flow/scripts/global_place.tcl``   timing- and routability-driven
-scan stitching    ``flow/scripts/stitch.tcl``         chains by location, one clock domain a chain
+scan stitching    ``flow/scripts/stitch.tcl``         chains by location and clock gate, one domain a chain
 repair_design     ``flow/scripts/resize.tcl``         port buffers, tie cells, slew, capacitance, fanout
 detail placement  ``flow/scripts/detail_place.tcl``   legalization
 repair_timing     ``flow/scripts/repair_timing.tcl``  setup repair at SS with SLVT, writes ``placed.odb``
@@ -110,6 +110,10 @@ die on every side, which makes the die 142.18 by 116.10 um.
 - Each channel is 36.6 um wide. It holds the row assembly, the write data and the texel select of
   its two banks, and a partial blockage caps it at 45% during global placement. The legalizer
   stalls on partial blockages, so detail placement removes them first.
+- A hard placement blockage covers each macro's 1.08 um power-grid halo. Inside it the core grid's
+  M5 straps stop and the macro grid's straps cover only the macro, so a row there is fed sideways
+  along its M2 rails: cells in tag macro 1's halo held R12's worst IR nodes (3.44 mV VDD and 5.04
+  mV VSS, against 3.15 mV).
 - The band below the columns is 49.1 um deep. The two tag macros face each other across a 10.8 um
   compare gap at the middle of the band, 5.4 um above the pin edge, so the input register sits
   between the pins and the tags.
@@ -200,7 +204,11 @@ nets, and connects SE to ``scan_en``. Until the chains are stitched after placem
 connected to the flop's own QN. ``stitch.tcl`` then finds each flop's clock domain by tracing its
 clock pin back through clock gates and buffers to a clock port, cuts each domain into stripes of
 equal count, one a chain, and walks each stripe out and back in bands so that the chain starts and
-ends near its ports. The slice has eight ``clk_tex`` chains, and the top seven ``clk_tex`` chains
+ends near its ports. Within each half of a stripe it visits each clock gate's flops in one run,
+groups ordered by their centres along the same walk, while flops that no gate clocks are walked by
+location among them. A hop between flops of different gates has the whole uncommon clock path
+under the derates, and at the top's tree stage 4,744 hold chains ended at scan-in pins before the
+grouping (R13) and 690 after it (R15). The slice has eight ``clk_tex`` chains, and the top seven ``clk_tex`` chains
 and one ``clk_fab`` chain of its own flops (scan bits 64 to 71), while bits 0 to 63 pass through
 the slices. A synchronizer's first stage is never the last flop of a chain. The stage writes
 ``scan_chains.txt`` with each chain's length for the shift simulation (``make scan-shift``).
@@ -276,10 +284,12 @@ detailed router stops after 12 iterations.
 ``eco.tcl`` reads the routed database with a SPEF that ``extract.tcl`` writes in a session of its
 own, since extraction drops the router's minimum-area patches from the database that it reads. It
 repairs slew and capacitance, then setup, then hold with 10 ps to spare, with the placed cells
-locked, and routes again the nets of new or resized cells. In the slice the nets of every cell
-within 3 um of a changed one lose their wires too, because the router once stopped on a pin next
-to a new buffer (DRT-1231). At the top that reach took the wires of 38,491 of 57,855 nets for 1,324
-changed cells, so there only the changed cells' own nets are routed again. The log lists the
+locked, and routes again only the nets of new or resized cells. A reach of 3 um round each changed
+cell took the wires of 38,491 of 57,855 nets at the top for 1,324 changed cells, and of 11,839 nets
+in the slice for 186 (R14), whose reroute then ended with 912 violations in the east channel. When
+the router stops on a pin without an access point (DRT-1231, seen next to new buffers), the nets of
+the cells within 3 um of that pin's cell lose their wires and the route runs again, three times at
+most; the router's log of each attempt is kept, since only it names the pin. The log lists the
 changed cells, the cleared nets and the stage's time. ``finish.tcl`` places fill of both
 threshold flavours and writes the hand-off database, DEF and netlists before it extracts the SPEF.
 

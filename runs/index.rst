@@ -159,3 +159,13 @@ slices).
      - not run
      - 141,450 at global route
      - RTL of 4233c74 / flow of fb316d7, slice views from R12's global route
+   * - `R15 <r15_top_sixth_pass.rst>`_
+     - ``anatase_bcd``
+     - global route; a register-tree variant stopped at global route
+     - -56.9 at global route
+     - -2,374 at global route
+     - -7.7 at FF, global route
+     - 0
+     - not run
+     - 140,794 at global route
+     - RTL of 4233c74 / flow of f1a35e7, slice views from R14's global route

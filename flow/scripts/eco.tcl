@@ -126,18 +126,57 @@ if {$changed} {
     }
     return $cleared
   }
+  # Only the changed cells' own nets lose their wires. In the slice a 3 um reach took the wires of
+  # 11,839 nets for 186 changed cells, and after a stop on DRT-1231 a 10 um reach took 11,590 more;
+  # that reroute took 107 minutes and ended with 912 violations in the east channel (run R14).
+  # A stop on a pin without an access point now clears only the nets of cells within 3 um of that
+  # pin's cell, and the route runs again, three times at most.
+  proc clear_around {block inst_name reach} {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance $inst_name to clear around"
+    }
+    set box [$inst getBBox]
+    set cleared 0
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
+          [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    return $cleared
+  }
   set microns [$block getDbUnitsPerMicron]
-  set reach [expr {$level eq "bcd_slice" ? 3 : -1}]
-  puts "eco: wires removed from [clear_wires $block $before [expr {$reach * $microns}]] nets"
+  puts "eco: wires removed from [clear_wires $block $before -1] nets"
   global_route -end_incremental
 
   set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
   # The route ends after 12 iterations like the main route's. With 4 it left 4 violations of its
   # own in a slice ECO that cleared 4,494 nets (run R09).
-  if {[catch {detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1 -droute_end_iter 12} message]} {
+  # The router's own log of each attempt is kept, since its error names the pin only there.
+  set attempt 0
+  while {[catch {tee -file $out_dir/eco_route_$attempt.log \
+      {detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1 -droute_end_iter 12}} message]} {
     puts "eco: the route stopped ($message)"
-    puts "eco: wires removed from [clear_wires $block $before [expr {10 * $microns}]] more nets"
-    detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1 -droute_end_iter 12
+    set handle [open $out_dir/eco_route_$attempt.log]
+    set route_log [read $handle]
+    close $handle
+    incr attempt
+    if {$attempt > 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_log -> pin_inst]} {
+      error "eco: the route stopped and was not mended: $message"
+    }
+    puts "eco: wires removed from [clear_around $block $pin_inst [expr {3 * $microns}]] nets around $pin_inst"
   }
 } else {
   global_route -end_incremental

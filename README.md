@@ -6,7 +6,7 @@ texels of a 4x4 block in eight identical cache slices and get four 64-bit texels
 fixed latency of 8 cycles. A miss leaves on one of two miss ports, the 128-bit compressed block
 returns on the matching fill port, and the slice decodes it bit-exactly into its banks. A 32-bit
 AHB-Lite slave on the 400 MHz fabric clock holds the format enables, an invalidate command and the
-hit, miss and conflict counters.
+hit, miss and conflict counters. Neither level is signed off yet (see Targets and results).
 
 The cache slice `bcd_slice` (12 fakeram7_128x64 and 2 fakeram7_64x28, three interpolator lanes)
 is a hardened partition placed eight times under the top `anatase_bcd`.
@@ -17,23 +17,22 @@ is a hardened partition placed eight times under the top `anatase_bcd`.
 
 The design is not signed off. The RTL was frozen at commit 112781e and changed twice since, each
 for a report line recorded in the specification: an east merge register that brings the hit
-latency to 8 cycles, and slice checks that wait for the first reset. The slice of the current RTL
-and flow is built to GDS and views (run R12), and its `signoff run --record` passes every check
-but ir (SIGNOFF OPEN): the rtl check now pairs every register, and the IR drop fell from 1.91% to
-0.55% VDD and 0.80% VSS against 0.5%, at standard-cell rows beside a tag macro. The top was last
-routed to GDS in R10 and R11 (`signoff run` open on setup, hold, port skew, slew, IR drop and the
-slice level). R13 builds it again to the global route with split slice supply pins, rebuffered
-response merge nets, corrected slice views and hold repaired with a margin: setup -67.4 ps on the
-fill path, hold met, and an estimated IR drop of 0.30% VDD and 0.35% VSS. Bench figures are from
-the testbench at commit fc6ab9e.
+latency to 8 cycles, and slice checks that wait for the first reset. The last slice `signoff run
+--record` (R12) passed every check but ir, at 0.55% VDD and 0.80% VSS against 0.5%, in
+standard-cell rows inside a tag macro's power-grid halo. R14 rebuilds the slice with those halos
+kept free of cells; its first ECO reroute ended with 912 violations, and the ECO stage now routes
+only the changed cells' nets. The top was last routed to GDS in R10 and R11 (`signoff run` open on
+setup, hold, port skew, slew, IR drop and the slice level). R15 builds it again to the global route
+with scan chains grouped by clock gate: setup -56.9 ps at SS on the far slices' miss addresses,
+hold -7.7 ps at FF. Bench figures are from the testbench at commit fc6ab9e.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | hit latency, west request register to east texel register | at most 12 cycles | 8 cycles | bench `workload` |
 | sustained conflict-free hits | 1 request per port per cycle | 1.0 | bench `workload` |
 | BC6H and BC7 decode, reserved modes included | bit-exact | 512 vectors in every slice, decoder unit bench at 4, 3 and 2 lanes | bench `modes`, `tests/decoder` |
-| `clk_tex` setup at SS, 30 ps uncertainty, 5% OCV | 1.0 GHz | slice: +5.3 ps in `signoff run` (R12); top: -62.6 ps in `signoff run` (R10), -57.5 ps in R11, -67.4 ps at global route in R13 (50 endpoints, the fill path and the miss registers behind the west ports); flat across both levels -93.1 ps (R10) | R10, R11, R12, R13 |
-| hold at SS and FF | no violation | slice: +7.8 ps at FF in `signoff run` (R12); top: -25.7 ps at FF in `signoff run` (R10), -17.6 ps at FF in R11, met at global route in R13 (+10.1 ps at FF) | R10, R11, R12, R13 |
+| `clk_tex` setup at SS, 30 ps uncertainty, 5% OCV | 1.0 GHz | slice: +5.3 ps in `signoff run` (R12); top: -62.6 ps in `signoff run` (R10), -57.5 ps in R11, -67.4 ps at global route in R13, -56.9 ps at global route in R15 (the far slices' miss addresses into the west miss registers); flat across both levels -93.1 ps (R10) | R10, R11, R12, R13, R15 |
+| hold at SS and FF | no violation | slice: +7.8 ps at FF in `signoff run` (R12); top: -25.7 ps at FF in `signoff run` (R10), -17.6 ps at FF in R11, met at global route in R13 (+10.1 ps at FF), -7.7 ps at FF at global route in R15 | R10, R11, R12, R13, R15 |
 | slice cells | about 27,000 planned | 27,598 synthesized (LANES = 3, every flop kept) | R12 |
 | top cells of its own | 17,000 planned | 29,146 synthesized | R10 |
 | slice starting utilization | 54% | 54.2% (frozen outline 142.18 x 116.10 um, 16,507 um2) | R12 |
