@@ -167,7 +167,7 @@ if {$changed} {
   # The router's own log of each attempt is kept, since its error names the pin only there.
   set attempt 0
   while {[catch {tee -file $out_dir/eco_route_$attempt.log \
-      {detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1 -droute_end_iter 12}} message]} {
+      "detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1 -droute_end_iter 12"} message]} {
     puts "eco: the route stopped ($message)"
     set handle [open $out_dir/eco_route_$attempt.log]
     set route_log [read $handle]
