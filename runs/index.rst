@@ -159,6 +159,16 @@ slices).
      - not run
      - 141,450 at global route
      - RTL of 4233c74 / flow of fb316d7, slice views from R12's global route
+   * - `R14 <r14_slice_fifth_pass.rst>`_
+     - ``bcd_slice``
+     - GDS, views and ``signoff run --record`` (FAIL: ir, clocks, electrical); first ECO left 912 violations
+     - +2.8 in ``signoff run``
+     - 0
+     - +9.5 at FF in ``signoff run``
+     - 0
+     - 0 (router), drc passes
+     - 9,473 at global route
+     - RTL of 4233c74 / flow of f1a35e7, ECO of 3f0fef0
    * - `R15 <r15_top_sixth_pass.rst>`_
      - ``anatase_bcd``
      - global route; a register-tree variant stopped at global route

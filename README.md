@@ -20,8 +20,11 @@ for a report line recorded in the specification: an east merge register that bri
 latency to 8 cycles, and slice checks that wait for the first reset. The last slice `signoff run
 --record` (R12) passed every check but ir, at 0.55% VDD and 0.80% VSS against 0.5%, in
 standard-cell rows inside a tag macro's power-grid halo. R14 rebuilds the slice with those halos
-kept free of cells; its first ECO reroute ended with 912 violations, and the ECO stage now routes
-only the changed cells' nets. The top was last routed to GDS in R10 and R11 (`signoff run` open on
+kept free of cells, and with an ECO that routes only the changed cells' nets (its first reroute,
+of 23,429 nets, had ended with 912 violations). Its `signoff run --record` says FAIL: ir at 0.54%
+VDD and 0.61% VSS, at cells beside the macros fed along their M2 rails, and clock and pin slew at
+two leaves of the lane gate's tree (304 ps at two clock pins against 60 ps); the other 25 checks
+pass, setup at +2.8 ps and hold at +9.5 ps, and the three failures stand in `signoff/pending`. The top was last routed to GDS in R10 and R11 (`signoff run` open on
 setup, hold, port skew, slew, IR drop and the slice level). R15 builds it again to the global route
 with scan chains grouped by clock gate: setup -56.9 ps at SS on the far slices' miss addresses,
 hold -7.7 ps at FF. Bench figures are from the testbench at commit fc6ab9e.
@@ -31,8 +34,8 @@ hold -7.7 ps at FF. Bench figures are from the testbench at commit fc6ab9e.
 | hit latency, west request register to east texel register | at most 12 cycles | 8 cycles | bench `workload` |
 | sustained conflict-free hits | 1 request per port per cycle | 1.0 | bench `workload` |
 | BC6H and BC7 decode, reserved modes included | bit-exact | 512 vectors in every slice, decoder unit bench at 4, 3 and 2 lanes | bench `modes`, `tests/decoder` |
-| `clk_tex` setup at SS, 30 ps uncertainty, 5% OCV | 1.0 GHz | slice: +5.3 ps in `signoff run` (R12); top: -62.6 ps in `signoff run` (R10), -57.5 ps in R11, -67.4 ps at global route in R13, -56.9 ps at global route in R15 (the far slices' miss addresses into the west miss registers); flat across both levels -93.1 ps (R10) | R10, R11, R12, R13, R15 |
-| hold at SS and FF | no violation | slice: +7.8 ps at FF in `signoff run` (R12); top: -25.7 ps at FF in `signoff run` (R10), -17.6 ps at FF in R11, met at global route in R13 (+10.1 ps at FF), -7.7 ps at FF at global route in R15 | R10, R11, R12, R13, R15 |
+| `clk_tex` setup at SS, 30 ps uncertainty, 5% OCV | 1.0 GHz | slice: +2.8 ps in `signoff run` (R14; R12: +5.3 ps); top: -62.6 ps in `signoff run` (R10), -57.5 ps in R11, -67.4 ps at global route in R13, -56.9 ps at global route in R15 (the far slices' miss addresses into the west miss registers); flat across both levels -93.1 ps (R10) | R10, R11, R12, R13, R14, R15 |
+| hold at SS and FF | no violation | slice: +9.5 ps at FF in `signoff run` (R14; R12: +7.8 ps); top: -25.7 ps at FF in `signoff run` (R10), -17.6 ps at FF in R11, met at global route in R13 (+10.1 ps at FF), -7.7 ps at FF at global route in R15 | R10, R11, R12, R13, R15 |
 | slice cells | about 27,000 planned | 27,598 synthesized (LANES = 3, every flop kept) | R12 |
 | top cells of its own | 17,000 planned | 29,146 synthesized | R10 |
 | slice starting utilization | 54% | 54.2% (frozen outline 142.18 x 116.10 um, 16,507 um2) | R12 |
@@ -42,7 +45,7 @@ hold -7.7 ps at FF. Bench figures are from the testbench at commit fc6ab9e.
 | routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation (R12); top routed on M2 to M7 with no violation (R10, R11) | R10, R11, R12 |
 | scan | full scan, chains by domain | slice 8 chains of 535 and 536 flops, the shift simulation passes on the routed netlist (R12); top 7 `clk_tex` chains and 1 `clk_fab` chain, all 72 chains pass on the routed top (R10) | R10, R12 |
 | port register skew | at most 50 ps from the mean | slice at most 42.5 ps at SS (R09); top 66.5 ps at SS in `signoff run`, met at TT and FF (R10; R08: 191 ps), met at every corner in R11; the texel registers span 106.8 ps at SS in the target check | R09, R10 |
-| static IR drop | at most 2% per rail (0.5% slice, 1.5% top) | slice 0.55% VDD and 0.80% VSS in `signoff run` (R12; R09: 1.91%); top 4.84% VDD and 4.04% VSS in `signoff run` (R10), 0.30% and 0.35% estimated on R13's placed top with split slice pins | R10, R12, R13 |
+| static IR drop | at most 2% per rail (0.5% slice, 1.5% top) | slice 0.54% VDD and 0.61% VSS in `signoff run` (R14; R12: 0.55% and 0.80%; R09: 1.91%); top 4.84% VDD and 4.04% VSS in `signoff run` (R10), 0.30% and 0.35% estimated on R13's placed top with split slice pins | R10, R12, R13 |
 
 ## Status
 
