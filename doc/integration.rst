@@ -659,9 +659,9 @@ flat timing checks. Clock skew and IR drop figures are in their tables above.
   the slice's own sign-off stays open, which leaves the top's ``levels`` check open.
 - The port register skew at SS and the texel registers' spread in the target check stand in the
   Clock figures table.
-- The SDC files source the sign-off tool's SDC helper for ``at_mean_arrival``, which refers the
-  port delays to the mean register arrival and, once the tree is built, to a reference pin. A tool
-  without that helper cannot read the files as they are and must refer the port delays to the mean
-  arrival itself (Clock figures table).
+- The SDC files source the sign-off tool's SDC procedures (``/opt/signoff/sdc.tcl``) for
+  ``at_mean_arrival``, which refers the port delays to the mean register arrival and, once the tree
+  is built, to a reference pin. A tool without those procedures cannot read the files as they are
+  and must refer the port delays to the mean arrival itself (Clock figures table).
 - ``scan_out`` is tied to 0 in the RTL, and the chains exist only in the flow's netlists, so an RTL
   simulation of the chip sees no scan path.

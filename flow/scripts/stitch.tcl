@@ -12,7 +12,7 @@ if {$level eq "bcd_slice"} {
   set plan {clk_tex {64 65 66 67 68 69 70} clk_fab {71}}
 }
 
-# NETLIST HELPERS
+# NETLIST PROCEDURES
 proc is_buffer {inst} {
   return [string match {BUF*} [[$inst getMaster] getName]]
 }
