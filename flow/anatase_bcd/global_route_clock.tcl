@@ -177,5 +177,13 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 puts "clock feeds: $added chain buffers added and $taken taken out"
+
+# The chain edits above are made by odb outside any repair, and the estimator keeps the nets that
+# they touch marked invalid. The estimate from the global route leaves that mark, while the
+# placement estimate clears it, and a repair that starts with marked nets stops with EST-0104
+# (inconsistent parasitics state): both trials of run R21 stopped so at the setup repair that
+# follows. Both estimates are therefore made, the global route's last.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_corners "after the clock balance"
 
