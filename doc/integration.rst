@@ -8,7 +8,7 @@ edge, texels leave on the east edge, the AHB-Lite slave sits on the north edge a
 on the south edge. The top routes signals on M2 to M7 and the slices on M2 to M6, and M8 and M9
 carry only power.
 
-Every measured figure names the run record it comes from (R01 to R20 in the run table), and each
+Every measured figure names the run record it comes from (R01 to R22 in the run table), and each
 figure is given once, in the table of its section.
 
 Hand-off files
@@ -354,15 +354,15 @@ port budgets count from.
      - value
      - run
    * - slice, mean ``clk_tex`` arrival at its registers (``.latency``), SS / TT / FF
-     - 298.8 / 225.9 / 184.9 ps
-     - R19
+     - 298.9 / 226.1 / 185.0 ps
+     - R22
    * - slice Liberty, min and max clock tree path (rise), SS / TT / FF
-     - 259.9 and 397.0 / 199.3 and 310.1 / 161.2 and 262.2 ps
-     - R19 views
+     - 259.4 and 397.7 / 198.8 and 311.1 / 161.0 and 263.6 ps
+     - R22 views
    * - slice, port registers from the mean arrival (limit 50 ps), SS / TT / FF
-     - 23.4 ps in sign-off (R16: 85.8 / 65.1 / 53.4 ps at SS / TT / FF, the response registers
-       behind a late data gate)
-     - R19
+     - 23.6 ps in sign-off; 23.6 / 20.4 ps at SS / FF in the target check (R16: 85.8 / 65.1 /
+       53.4 ps at SS / TT / FF, the response registers behind a late data gate)
+     - R21, R22
    * - top, trunk target of the tree stage at SS
      - 752.3 ps
      - R13
@@ -514,20 +514,20 @@ split pins.
      - sign-off limits of the slice
    * - slice power
      - 84.2 mW
-     - R19
+     - R21, R22
    * - top power with the eight slices
      - 703.2 mW, 671.2 mW of it in the slices
      - R10
    * - slice drop, VDD / VSS (limit 0.5%)
      - 0.33% (2.06 mV) / 0.33% (2.05 mV), at the tag macros' supply pins
-     - R19
+     - R22
    * - top drop, VDD / VSS (limit 1.5%)
      - 4.84% (30.5 mV) / 4.04% (25.5 mV), at slice pins, in sign-off; 0.30% / 0.35% estimated on
        the placed top with split slice pins
      - R10 (sign-off), R13 (estimate)
    * - sum of both levels, VDD / VSS (limit 2%)
      - 0.63% / 0.68% with the top's estimate
-     - R19 and R13
+     - R21 and R13
 
 Scan
 ----
@@ -651,17 +651,17 @@ flat timing checks. Clock skew and IR drop figures are in their tables above.
      - -67.4 ps, 50 endpoints, the fill path and the miss registers behind the west ports
      - R13
    * - slice setup at SS / hold at FF
-     - +7.2 ps / +9.7 ps, met
-     - R19
+     - +11.2 ps / +3.1 ps, met
+     - R21, R22
    * - slice port registers from the mean arrival (limit 50 ps)
-     - 23.4 ps, met (R16: 85.8 ps at SS, the 192 response registers behind the data gate)
-     - R19
+     - 23.6 ps, met (R16: 85.8 ps at SS, the 192 response registers behind the data gate)
+     - R21, R22
 
 - The top's ECO stage now repairs the extraction and reroutes the changed cells' nets, but it has
   not run at the top yet. R13 stopped at the global route, where hold is met and no slew miss is
   left.
-- The slice's own sign-off fails on one pin's slew at SS, 347.6 ps against 320 ps (R19), which
-  leaves the top's ``levels`` check open. The slice's port skew, IR drop and clock slew pass.
+- The slice signs off on its own (R21, and again on the rebuild of R22). The top's ``levels``
+  check stays open until the top is signed off on those views.
 - The port register skew at SS and the texel registers' spread in the target check stand in the
   Clock figures table.
 - The SDC files source the sign-off tool's SDC procedures (``/opt/signoff/sdc.tcl``) for

@@ -239,3 +239,13 @@ slices).
      - 0 (router), drc passes
      - not recorded
      - RTL of 4233c74 / flow of 8db1974
+   * - `R22 <r22_clean_rebuild.rst>`_
+     - both
+     - slice: GDS, views and ``signoff run --record`` (PASS, R21's figures) from an empty build folder; top: see the record
+     - slice +11.2 in ``signoff run``
+     - 0
+     - slice +3.1 at FF in ``signoff run``
+     - 0
+     - slice 0 (router), drc passes
+     - not recorded
+     - RTL of 4233c74 / flow of a41e56d
