@@ -21,7 +21,7 @@ R21 unchanged (``runs/signoff.csv``)::
 The IR drop reads 0.328% (2.06 mV) on VDD and 0.325% (2.05 mV) on VSS, at the tag macros.
 
 Stage times on this machine, four threads (twelve in the detailed route): synthesis 31 s,
-placement stages 249 s, tree 434 s, global route 637 s, detailed route 1,226 s (no violation),
+placement stages 254 s, tree 434 s, global route 637 s, detailed route 1,226 s (no violation),
 ECO 1,356 s, finish 54 s, GDS 9 s. The same stages took about twice as long in R21.
 
 The checks that R21 did not run, on this slice:
@@ -38,3 +38,61 @@ The checks that R21 did not run, on this slice:
    :width: 600
 
 The routed slice, wires only (KLayout, ``flow/scripts/layout_image.py``).
+
+The power sources of the slice's IR run
+---------------------------------------
+
+The top's grid stage lists each M6 supply pin of the slice's abstract as one landing, and
+``signoff/bcd_slice.sources.toml`` is the committed copy of that list. The copy held 4,202
+points, written before commit fb316d7 set the slice's pins at every 2.7 um column, while the
+abstract that R21 and R22 signed off has 4,261 (2,132 VDD, 2,129 VSS): R21's IR run and R22's
+first one were fed at 59 points fewer than the top's landings. The copy is now written again from
+this run's grid stage (``make power-sources``), and the slice's sign-off ran once more on it
+(``signoff run signoff/bcd_slice.toml -j 6 --record``): SIGNOFF PASS, 28 checks, with the IR run
+fed at 2,132 VDD and 2,129 VSS points and the same drop, 0.328% (2.06 mV) and 0.325% (2.05 mV), at
+the tag macros, which lie away from the added points. The other figures are unchanged.
+
+Top trial on views from the slice's global route
+------------------------------------------------
+
+While the slice was routed, the top ran from this run's placement through the tree stage and the
+global route in a scratch folder, on views written from the slice's global route
+(``build/slice_prov``), with the Makefile's commands. Tree stage 11 minutes, global route 64
+minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS setup / SS hold / FF hold)
+     - R21 second trial (R19's views)
+     - R22 trial (views from the slice's global route)
+   * - tree stage, repaired and legalized
+     - -115.4 / +6.4 / +3.2 ps
+     - -99.1 / +2.9 / +6.4 ps
+   * - after the first global route
+     - -44.3 / -15.9 / -4.3 ps
+     - -31.4 / -8.2 / -7.0 ps
+   * - after design repair
+     - not recorded
+     - -32.6 / -10.7 / -7.3 ps (1,920 slew misses, 3,381 buffers on 1,789 nets)
+   * - after the clock balance
+     - -84.9 / +23.6 / -12.5 ps
+     - -98.3 / -23.5 / -29.5 ps (feeds 687.7 to 836.1 ps, then 653.2 to 676.6 ps; 3 chain
+       buffers added and 226 taken out)
+   * - after the setup repair on the global route's estimate
+     - stopped, ``EST-0104``
+     - +10.2 ps at SS (160 endpoints; 100 cells resized, 6 buffers)
+   * - after hold repair and the incremental route
+     - not reached
+     - -3.5 (TNS -13.8) / +16.0 / -8.4 ps (TNS -14.2); 1,929 + 27 hold buffers
+
+With the placement estimate made before the global route's, the setup repair ran and reached its
+margin; the balance no longer leaves the top tens of picoseconds short. The worst setup paths are
+local, ``g_west[1].u_west.held_bypass_reg`` to ``held_seq[3]_reg`` (-3.5 ps); the far slices' miss
+addresses, R20's worst (-47.5 ps), are no longer among them.
+
+The tree stage's worst path ends at a slice's ``fill_valid`` (``u_fill_router.west_slice[5]_reg``
+to ``g_slice[4].u_slice/fill_valid``): an AO21x2 drives 208 um of wire (38.7 fF) with 376 ps of
+slew at the pin, which the slice's view turns into a 240 ps setup time. The tree stage has no
+design repair, so the slews that its setup and hold repairs leave (669 ps at the worst scan input)
+stand until the global route's ``repair_design``, which fixed 1,920.
