@@ -96,3 +96,51 @@ to ``g_slice[4].u_slice/fill_valid``): an AO21x2 drives 208 um of wire (38.7 fF)
 slew at the pin, which the slice's view turns into a 240 ps setup time. The tree stage has no
 design repair, so the slews that its setup and hold repairs leave (669 ps at the worst scan input)
 stand until the global route's ``repair_design``, which fixed 1,920.
+
+Top: tree stage and global route on the routed slice's views
+------------------------------------------------------------
+
+The top ran by ``make gds-anatase_bcd`` on the views of the signed-off slice (``build/bcd_slice``).
+Tree stage 658 s, global route 4,019 s, most of it in the design repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS setup / SS hold / FF hold)
+     - R22 top
+   * - after the tree
+     - -308.1 / -104.1 / -51.1 ps
+   * - tree stage, repaired and legalized
+     - -126.4 / +4.6 / +5.1 ps
+   * - after the first global route (resistance-aware)
+     - -31.3 / -2.4 / -1.3 ps
+   * - after design repair
+     - -30.7 / -5.0 / -9.0 ps (1,913 slew misses; 3,387 buffers on 1,781 nets, 233 cells resized)
+   * - after the clock balance
+     - -113.2 / +9.7 / -15.1 ps (feeds 694.4 to 858.6 ps, then 659.9 to 682.6 ps against a
+       target of 671.4 ps; 1 chain buffer added, 237 taken out)
+   * - after the setup repair on the global route's estimate
+     - -8.8 ps at SS, 17 endpoints (181 at the start; 155 cells resized, 10 buffers, 1 clone)
+   * - after hold repair and the incremental route (stage result)
+     - -10.8 (TNS -42.4) / +26.8 / +7.1 ps; 2,297 + 14 hold buffers
+
+This is the first top global route since R10 with hold met at both corners and setup within
+11 ps. The setup misses are 9 endpoints of the fill router's credit registers, all from the input
+``fill0_valid``::
+
+    g_arbiter[7].arb_addr[25]_reg/CLK (port budget reference)       727.3
+    input external delay                                    550.0  1277.3
+    fill0_valid (in) ... 8 cells                            305.2  1582.5
+    u_fill_router.credit_free[3]_reg/CLK                           1621.6 (next edge)
+    slack                                                           -10.8
+
+The input's budget counts from a reference register that the tree clocks at 727.3 ps, while
+the credit registers behind the west region's chain are clocked at 621.6 ps: 106 ps of the
+period go to that difference.
+
+Hold buffers of the whole top after the stage, by the pins that their chains reach: 6,656 buffers
+in 3,567 chains, reaching 2,413 logic-gate inputs, 2,378 register data pins, 569 scan-in pins
+and 68 slice inputs (R20 counted chains by their end, 6,577 in 3,623; the trial on the slice's
+global-route views had 6,714 in 3,484). The slice's final database holds 4,220 hold buffers in
+2,628 chains, reaching 1,742 logic-gate inputs, 378 register data pins, 882 scan-in pins and 230
+SRAM inputs.
