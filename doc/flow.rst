@@ -330,6 +330,12 @@ rounds with an incremental route after each (``flow/anatase_bcd/global_route_clo
 the setup repair. Run after it, the balance took setup from -27.5 to -96.9 ps, and a second
 repair on the placement estimate read -51.0 ps on the global route (R20). Hold is then repaired on
 the placement estimate inside an incremental route (``flow/anatase_bcd/global_route_hold.tcl``).
+The balance edits the chains by odb, outside any repair, and the estimator keeps the nets that
+those edits touch marked invalid. An estimate from the global route leaves that mark and the
+placement estimate clears it, while a repair that starts with marked nets stops with ``EST-0104``
+(inconsistent parasitics state), as both top trials of R21 did. The balance therefore ends with
+the placement estimate and then the global route's. With that, the setup repair on the global
+route's estimate took the top from -113.2 to -8.8 ps (R22).
 A chain buffer that the balance takes out is bypassed and left without a load. In R10 the stage
 crashed three times in the router's next legalization after a repair made outside an incremental
 route, and ran on with the repair inside one. The hold repair on the global route's own estimate
