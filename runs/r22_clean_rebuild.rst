@@ -144,3 +144,35 @@ and 68 slice inputs (R20 counted chains by their end, 6,577 in 3,623; the trial 
 global-route views had 6,714 in 3,484). The slice's final database holds 4,220 hold buffers in
 2,628 chains, reaching 1,742 logic-gate inputs, 378 register data pins, 882 scan-in pins and 230
 SRAM inputs.
+
+Top: detailed route and ECO
+---------------------------
+
+The detailed route ended with no violation in its fifth iteration (26,084, 5,310, 4,171, 256, 10,
+0), with no antenna violation, 1,281,582 um of wire, in 5,263 s on 12 threads.
+
+On the extraction that the ECO reads, the top reads -76.3 ps of SS setup (TNS -2,737.9 ps), 65 ps
+below the global route's -10.8 ps, with hold at +3.2 ps at SS and -22.7 ps at FF (TNS -212.8).
+The worst setup paths are R20's again: the far slices' miss addresses into the west miss
+registers (``miss0_addr`` and ``miss1_addr``, down to -76.3 ps), the east merge gates' enables
+(-72.6 ps at ``g_east[2]``), and the miss arbiter's FIFO::
+
+    g_slice[3].u_slice/clk_tex                                    564.5
+    g_slice[3].u_slice/miss_addr[3]   (21.2 fF, 143 ps slew)  500.6  1065.1
+    place20761/Y  (BUFx2)                                      94.1  1159.2
+    wire33616/Y   (BUFx6f)                                     40.4  1199.6
+    place20760/Y  (BUFx2, 23.7 fF, 159 ps slew)                75.3  1274.9
+    _39235_/Y     (AO222x2)                                   106.1  1381.0
+    _39240_/Y     (OR3x1)                                      42.6  1423.6
+    place16416/Y  (BUFx2)                                      61.6  1485.3
+    place16415/Y  (BUFx2, 23.9 fF, 140 ps slew)                83.1  1568.4
+    _39389_/Y     (AO21x1)                                     64.3  1632.8
+    miss1_addr[3]_reg/CLK                                          1610.3 (next edge)
+    slack                                                           -76.3
+
+The repeaters on these nets are still the BUFx2 that the placement's design repair put in for
+slew; the global route's estimate read them about 65 ps faster than the extraction does, so its
+setup repair left them. The ECO's repair on the extraction reached +0.2 / +13.0 / +10.0 ps before
+its route (126 setup endpoints; 140 cells resized, 12 buffers, 2 clones; 8 slew buffers and 1
+repeater on a detoured net; 1 hold buffer): 202 changed cells, 115 of them new, whose 289 nets
+were routed again.
