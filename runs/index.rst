@@ -241,11 +241,11 @@ slices).
      - RTL of 4233c74 / flow of 8db1974
    * - `R22 <r22_clean_rebuild.rst>`_
      - both
-     - slice: GDS, views and ``signoff run --record`` (PASS, R21's figures) from an empty build folder; top: see the record
-     - slice +11.2 in ``signoff run``
+     - slice: GDS, views and ``signoff run --record`` (PASS, R21's figures) from an empty build folder; top: detailed route and ECO on the signed-off slice views
+     - slice +11.2 in ``signoff run``; top -10.8 at global route, -76.3 on the routed extraction
+     - top -42.4 at global route, -2,737.9 on the routed extraction
+     - slice +3.1 at FF in ``signoff run``; top +7.1 at FF at global route, -22.7 on the routed extraction
      - 0
-     - slice +3.1 at FF in ``signoff run``
-     - 0
-     - slice 0 (router), drc passes
-     - not recorded
+     - slice 0 (router), drc passes; top 0 (router)
+     - top 140,258 at global route
      - RTL of 4233c74 / flow of a41e56d
