@@ -34,8 +34,8 @@ Bench figures are from the testbench at commit fc6ab9e.
 | hit latency, west request register to east texel register | at most 12 cycles | 8 cycles | bench `workload` |
 | sustained conflict-free hits | 1 request per port per cycle | 1.0 | bench `workload` |
 | BC6H and BC7 decode, reserved modes included | bit-exact | 512 vectors in every slice, decoder unit bench at 4, 3 and 2 lanes | bench `modes`, `tests/decoder` |
-| `clk_tex` setup at SS, 30 ps uncertainty, 5% OCV | 1.0 GHz | slice: +11.2 ps in `signoff run` (R21; R19: +7.2 ps); top: -62.6 ps in `signoff run` (R10), -57.5 ps in R11, -56.9 ps at global route in R15, -81.7 ps at global route in R17 (an east merge gate's enable from a slice's response), -51.0 ps at global route in R20; flat across both levels -93.1 ps (R10) | R10, R11, R15, R17, R19, R20, R21 |
-| hold at SS and FF | no violation | slice: +3.1 ps at FF in `signoff run` (R21; R19: +9.7 ps); top: -25.7 ps at FF in `signoff run` (R10), -17.6 ps at FF in R11, -7.7 ps at FF at global route in R15, -2.5 ps in R17, -4.6 ps in R20 | R10, R11, R15, R17, R19, R20, R21 |
+| `clk_tex` setup at SS, 30 ps uncertainty, 5% OCV | 1.0 GHz | slice: +11.2 ps in `signoff run` (R21; R19: +7.2 ps); top: -62.6 ps in `signoff run` (R10), -57.5 ps in R11, -56.9 ps at global route in R15, -81.7 ps at global route in R17 (an east merge gate's enable from a slice's response), -51.0 ps at global route in R20, -10.8 ps at global route and -76.3 ps on the routed extraction in R22 (before its ECO); flat across both levels -93.1 ps (R10) | R10, R11, R15, R17, R19, R20, R21, R22 |
+| hold at SS and FF | no violation | slice: +3.1 ps at FF in `signoff run` (R21; R19: +9.7 ps); top: -25.7 ps at FF in `signoff run` (R10), -17.6 ps at FF in R11, -7.7 ps at FF at global route in R15, -2.5 ps in R17, -4.6 ps in R20, +7.1 ps at FF and +26.8 ps at SS at global route in R22 | R10, R11, R15, R17, R19, R20, R21, R22 |
 | slice cells | about 27,000 planned | 27,598 synthesized (LANES = 3, every flop kept) | R12 |
 | top cells of its own | 17,000 planned | 29,146 synthesized | R10 |
 | slice starting utilization | 54% | 54.2% (frozen outline 142.18 x 116.10 um, 16,507 um2) | R12 |
@@ -72,7 +72,10 @@ Open, in `signoff/pending`:
   R20 have not been routed: at their global routes setup misses by 56.9, 81.7 and 51.0 ps on the
   far slices' miss addresses and the east merge gates' enables. With scan inputs repaired to
   10 ps (R20) the scan-in hold-buffer chains fell from 7,068 to 514 and the top's hold buffers
-  from 13,342 to 6,577
+  from 13,342 to 6,577. R22 routes the top on the signed-off slice views with no router violation:
+  -10.8 ps of setup and hold met at global route, -76.3 ps on the routed extraction (the far
+  slices' miss addresses), repaired by its ECO to +0.2 ps before the ECO's route, which had not
+  ended; no finish, GDS or sign-off of the top from R22
 - flat timing and the IR sum, and the texel registers' skew in the target check, all from R10
 
 ## Use
