@@ -10,9 +10,12 @@ set_case_analysis 0 [get_ports scan_en]
 # DERATES
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
-# The SRAM views are typical only, so they carry 10% in place of 5%.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_*]
+# The SRAM views are typical only. Their delays take the kit's corner spread of a flop's clock to
+# output (median 1.43 at SS and 0.74 at FF against TT) times the 5% above, at every corner, and
+# their setup checks the spread alone (specification, Wrappers).
+set_timing_derate -early -cell_delay 0.70 [get_lib_cells */fakeram7_*]
+set_timing_derate -late -cell_delay 1.50 [get_lib_cells */fakeram7_*]
+set_timing_derate -late -cell_check 1.43 [get_lib_cells */fakeram7_*]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -209,7 +209,8 @@ module bcd_interp_lane #(
       minuend = negative ? wide : (wide << 5);
       subtrahend = negative ? (wide << 5) : wide;
       scaled = minuend - subtrahend;
-      half[c] = is_signed ? {negative, scaled[19:5]} : scaled[21:6];
+      // The sign is set only on a nonzero scaled magnitude: -1 scales to 0 and gives +0.
+      half[c] = is_signed ? {negative && (scaled[19:5] != 15'd0), scaled[19:5]} : scaled[21:6];
       unorm[c] = value_color[c][7:0];
     end
     unorm[3] = value_alpha;

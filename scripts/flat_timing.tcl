@@ -114,9 +114,10 @@ if {$::clock_tree_built} {
 }
 
 # The top's SDC has no derate for the SRAMs, which are timed here inside the slices, so the
-# slice's 10% for their typical-only views is added.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_*]
+# slice SDC's derates for their typical-only views are added.
+set_timing_derate -early -cell_delay 0.70 [get_lib_cells */fakeram7_*]
+set_timing_derate -late -cell_delay 1.50 [get_lib_cells */fakeram7_*]
+set_timing_derate -late -cell_check 1.43 [get_lib_cells */fakeram7_*]
 
 # SLACK
 set report $out_dir/${mode}_$corner.rpt

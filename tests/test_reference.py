@@ -77,6 +77,17 @@ def test_bc6h_mode11_interpolation_rounds_and_floors():
     assert texels[1] == 0x0000_87C0_07C0
 
 
+def test_bc6h_signed_minus_one_scales_to_plus_zero():
+    # finish_unquantize scales the magnitude first and sets the sign only if the
+    # scaled value is still negative (BC6H Format, Unquantization of Color Endpoints)
+    assert ref.bc6h_finish_unquantize(-1, True) == 0x0000
+    assert ref.bc6h_finish_unquantize(-2, True) == 0x8001
+    block = 0x90F8096F443899161FFFFFFFFFFFFFEF
+    texels = ref.decode_block(1, block)
+    assert [texels[i] for i in (0, 1, 5, 6)] == [0xBA20_0000_0000] * 4
+    assert ref.port_texel(texels[0], 1) == 0x3C00_BA20_0000_0000
+
+
 def test_bc6h_mode1_delta_wraps_within_precision():
     block = place((0, 0x00), (5, 0x3FF), (35, 1), (84, 7))
     expected = [0x7BFF] * 16
