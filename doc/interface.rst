@@ -781,3 +781,8 @@ Seen at the slice ports
   cycle each time a buffer place is freed.
 - ``invalidate`` is a one-cycle pulse. The edge that samples it clears every valid bit,
   releases every lock and marks the PENDING and FILLED entries discard.
+- A request that the slice answered with MISS comes back to it with the same ``req_port`` and
+  ``req_seq``, and again after each further MISS, until it is answered with HIT. The slice
+  relies on that return to clear the port's replay mark, its wait flag and its place in the
+  waiting queue. The top classifies a request by the format enables once, at its first issue,
+  and keeps that class for its replays.

@@ -106,6 +106,10 @@ module bcd_west_port (
   logic [1:0]  held_format;
   logic [15:0] held_pos;
   logic        held_bypass;
+  logic [4:0]  fresh_ptr;
+  logic [15:0] row_bypass;
+  logic        first_issue;
+  logic        load_bypass;
   logic        stopped;
   logic [2:0]  stop_slice;
   logic [3:0]  stop_count;
@@ -117,7 +121,9 @@ module bcd_west_port (
   logic [1:0]  next_format;
   logic [15:0] next_pos;
 
-  // The format check is made as the register loads, which keeps it off the grant loop.
+  // The format check is made as the register loads, which keeps it off the grant loop. A request
+  // is classified at its first issue only: a replay keeps that class, so that a request that missed
+  // in a slice goes back to that slice (interface specification, Slice ports).
   logic next_bypass;
 
   always_comb begin
@@ -128,6 +134,9 @@ module bcd_west_port (
       default: next_bypass = 1'b1;
     endcase
   end
+
+  assign first_issue = issue_ptr == fresh_ptr;
+  assign load_bypass = first_issue ? next_bypass : row_bypass[issue_ptr[3:0]];
 
   assign issue_valid = held_valid && !held_bypass;
   assign issue_seq = held_seq;
@@ -170,6 +179,7 @@ module bcd_west_port (
     if (!rst_n) begin
       held_valid <= 1'b0;
       issue_ptr <= '0;
+      fresh_ptr <= '0;
       stopped <= 1'b0;
       stop_slice <= '0;
       stop_count <= '0;
@@ -187,6 +197,9 @@ module bcd_west_port (
       if (load_buffer || load_pins) begin
         issue_ptr <= issue_ptr + 5'd1;
       end
+      if ((load_buffer || load_pins) && first_issue) begin
+        fresh_ptr <= issue_ptr + 5'd1;
+      end
     end
   end
 
@@ -197,7 +210,14 @@ module bcd_west_port (
       held_format <= next_format;
       held_pos <= next_pos;
       held_slice <= next_addr[2:0] ^ next_addr[11:9];
-      held_bypass <= next_bypass;
+      held_bypass <= load_bypass;
+    end
+  end
+
+  // The class of each request, kept from its first issue for its replays.
+  always_ff @(posedge clk_tex) begin
+    if ((load_buffer || load_pins) && first_issue) begin
+      row_bypass[issue_ptr[3:0]] <= next_bypass;
     end
   end
 
