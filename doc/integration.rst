@@ -15,19 +15,26 @@ Hand-off files
 --------------
 
 ``make handoff`` collects the views of both levels from the final databases under ``build/`` into
-``build/handoff/`` and writes ``MANIFEST.txt`` with the sha256 of every file and the git commit.
-It runs no flow stage. It fails if an input is missing or if the inputs do not belong together:
+``build/handoff/`` and writes ``MANIFEST.txt`` with the sha256 of every file, the git commit and
+each level's last sign-off verdict. It runs no flow stage. It fails if an input is missing or if
+the inputs do not belong together:
 
 - the slice's LEF and Liberty must have been written from the slice's ``final.odb`` and
   ``final.spef`` in place (the hashes in ``views.sum``), and no netlist, SPEF or GDS may be older
   than its level's ``final.odb``,
-- the slice master in the top's ``final.odb`` must have the pins and size of the slice's LEF, so
-  that the top was routed against the abstract that is handed over,
+- the top's ``final.odb`` must have been built on the slice LEF and Liberty handed over (the
+  hashes that its finish stage recorded), and the slice master in it must have the pins and size
+  of that LEF,
+- the top's GDS must have been written from its ``final.odb`` with the slice's ``final.gds`` and
+  LEF handed over (the hashes that its GDS step recorded), and the slice cell in it must hold the
+  same shapes as the slice's own GDS,
+- each level's last full ``signoff run`` (its ``report.json`` under ``build/signoff/``) must have
+  read the files handed over: the slice its ``final.odb`` and GDS, the top its ``final.odb``, its
+  GDS and the slice's LEF, Liberty and GDS,
 - the kit must still have a single extraction model (see SPEF below).
 
-The top's GDS step merges whatever slice layout lies in ``build/bcd_slice`` at the time. If the
-slice was rebuilt after that, ``make handoff`` replaces the slice cell in the top's GDS by the
-slice's own ``final.gds`` and checks the result. Otherwise the top's GDS is copied unchanged.
+The top's GDS is handed over as its GDS step wrote it. The verdicts are recorded, not required, so
+a hand-off of a design that is not signed off says so in its manifest.
 
 .. list-table::
    :header-rows: 1

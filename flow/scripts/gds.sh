@@ -39,3 +39,8 @@ options.gds2_write_timestamps = False
 layout.write(sys.argv[1] + ".tmp", options)
 PYTHON
 mv $out/final.gds.tmp $out/final.gds
+
+# The hand-off checks that the GDS holds the slice layout and abstract it was written with.
+if [ "$level" = anatase_bcd ]; then
+  sha256sum build/anatase_bcd/final.odb build/bcd_slice/final.gds build/bcd_slice/bcd_slice.lef > $out/final.gds.sum
+fi

@@ -4,6 +4,7 @@ set -euo pipefail
 out=${1:?usage: flow/scripts/handoff.sh OUT_DIR}
 slice_dir=${HANDOFF_SLICE_DIR:-build/bcd_slice}
 top_dir=${HANDOFF_TOP_DIR:-build/anatase_bcd}
+signoff_dir=${HANDOFF_SIGNOFF_DIR:-build/signoff}
 platform=$FLOW_HOME/platforms/asap7
 scripts=$(dirname "$0")
 
@@ -16,6 +17,7 @@ fail() {
 inputs=(
   $slice_dir/bcd_slice.lef $slice_dir/views.sum $slice_dir/final.odb $slice_dir/final.v $slice_dir/final.spef
   $slice_dir/final.gds $top_dir/final.odb $top_dir/final.v $top_dir/final.spef $top_dir/final.gds
+  $top_dir/finish.sum $top_dir/final.gds.sum $signoff_dir/bcd_slice/report.json $signoff_dir/anatase_bcd/report.json
   $platform/lef/asap7_tech_1x_201209.lef $platform/rcx_patterns.rules
 )
 for corner in ss tt ff; do
@@ -58,6 +60,57 @@ for file in bcd_slice.lef bcd_slice_{ss,tt,ff}.lib bcd_slice_{ss,tt,ff}.latency;
   [ ! "$slice_dir/$file" -ot "$slice_dir/views.sum" ] || fail "$slice_dir/$file is older than its views.sum"
 done
 
+# BUILT AND SIGNED OFF TOGETHER
+# The top's final database must have been built on the slice views handed over (the hashes its
+# finish stage recorded), its GDS must hold the slice layout handed over (the hashes its GDS step
+# recorded), and each level's last full sign-off run must have read the very files handed over.
+digest() {
+  sha256sum < "$1" | cut -d' ' -f1
+}
+recorded() {
+  awk -v name="$2" '$2 == name || $2 ~ "/" name "$" {print $1}' "$1" | sort -u
+}
+for file in bcd_slice.lef bcd_slice_ss.lib bcd_slice_tt.lib bcd_slice_ff.lib; do
+  [ "$(recorded $top_dir/finish.sum $file)" = "$(digest $slice_dir/$file)" ] ||
+    fail "the top's final.odb was built on another $file than $slice_dir/$file"
+done
+for file in $slice_dir/final.gds $slice_dir/bcd_slice.lef $top_dir/final.odb; do
+  [ "$(recorded $top_dir/final.gds.sum $file)" = "$(digest $file)" ] ||
+    fail "$top_dir/final.gds was written from another $file"
+done
+verdicts=$(python3 - "$signoff_dir" "$slice_dir" "$top_dir" <<'PYTHON'
+import hashlib
+import json
+import os
+import sys
+
+signoff_dir, slice_dir, top_dir = sys.argv[1:]
+views = [f"{slice_dir}/bcd_slice.lef", f"{slice_dir}/final.gds"] + \
+    [f"{slice_dir}/bcd_slice_{corner}.lib" for corner in ("ss", "tt", "ff")]
+needed = {
+    "bcd_slice": [f"{slice_dir}/final.odb", f"{slice_dir}/final.gds"],
+    "anatase_bcd": [f"{top_dir}/final.odb", f"{top_dir}/final.gds"] + views,
+}
+failed = False
+for name, files in needed.items():
+    report = json.load(open(f"{signoff_dir}/{name}/report.json"))
+    if report.get("verdict") not in ("PASS", "OPEN", "FAIL"):
+        print(f"handoff: FAIL {signoff_dir}/{name}/report.json is a {report.get('verdict')} run, not a full one")
+        failed = True
+    inputs = {os.path.normpath(path): value for path, value in report.get("inputs", {}).items()}
+    for path in files:
+        held = inputs.get(os.path.normpath(path))
+        own = hashlib.sha256(open(path, "rb").read()).hexdigest()
+        if held != own:
+            state = "did not read" if held is None else "read another"
+            print(f"handoff: FAIL the sign-off run of {name} {state} {path}")
+            failed = True
+    print(f"{name} SIGNOFF {report.get('verdict')}")
+sys.exit(1 if failed else 0)
+PYTHON
+) || { echo "$verdicts" | grep '^handoff'; fail "the files to hand over are not the ones built and signed off together"; }
+echo "$verdicts" | sed 's/^/handoff: /'
+
 # STAGING
 # The hand-off is assembled beside its folder and moved in only once complete. The tools' logs stay
 # in the staging folder, so that a failed check can be read after the target ends.
@@ -81,10 +134,11 @@ done
 cp constraints/bcd_slice.func.sdc constraints/bcd_slice.shift.sdc "$staging/bcd_slice/"
 
 # TOP
-klayout -zz -rd top_gds=$top_dir/final.gds -rd slice_gds=$slice_dir/final.gds \
-  -rd out_gds="$staging/anatase_bcd/anatase_bcd.gds" -r $scripts/handoff_gds.py > "$staging/logs/gds.log" 2>&1 ||
-  { grep '^handoff' "$staging/logs/gds.log"; fail "GDS merge, see $staging/logs/gds.log"; }
+klayout -zz -rd top_gds=$top_dir/final.gds -rd slice_gds=$slice_dir/final.gds -r $scripts/handoff_gds.py \
+  > "$staging/logs/gds.log" 2>&1 ||
+  { grep '^handoff' "$staging/logs/gds.log"; fail "slice layout in the top's GDS, see $staging/logs/gds.log"; }
 grep '^handoff' "$staging/logs/gds.log"
+cp $top_dir/final.gds "$staging/anatase_bcd/anatase_bcd.gds"
 cp $top_dir/final.v "$staging/anatase_bcd/anatase_bcd.v"
 for corner in ss tt ff; do
   cp $top_dir/final.spef "$staging/anatase_bcd/anatase_bcd_$corner.spef"
@@ -98,6 +152,7 @@ changed=$(git status --porcelain --untracked-files=no | awk '{print $2}' | paste
   echo "# anatase_bcd hand-off"
   echo "# commit $commit${changed:+, with local changes to $changed}"
   echo "# slice from $slice_dir, top from $top_dir"
+  echo "$verdicts" | sed 's/^/# last full sign-off run: /'
   echo "# The SPEF files of a level are one extraction: the kit's rcx_patterns.rules holds a single"
   echo "# model, so SS, TT and FF share its wire parasitics."
   (cd "$staging" && find . -type f ! -name MANIFEST.txt | sed 's|^\./||' | sort | xargs sha256sum)

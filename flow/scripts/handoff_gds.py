@@ -1,5 +1,4 @@
 import hashlib
-import shutil
 import sys
 
 import pya
@@ -49,24 +48,12 @@ if held.bbox() != own.bbox():
     fail(f"the slice in {top_gds} spans {held.dbbox()}, the slice's own layout {own.dbbox()}")
 
 # SLICE LAYOUT
-# The top's GDS step merges whatever slice layout lay in the build folder at the time. A slice
-# rebuilt since then is merged here in place of the one held, after the pins were compared.
+# The top's GDS is handed over as its GDS step wrote it, and only if the slice it holds is the
+# slice's own layout.
 own_digest, own_shapes, own_instances = digest(slice_layout, own)
 held_digest, held_shapes, held_instances = digest(top, held)
 print(f"handoff: slice layout {own_shapes} shapes, {own_instances} instances; "
       f"held in the top {held_shapes} shapes, {held_instances} instances")
-if held_digest == own_digest:
-    shutil.copyfile(top_gds, out_gds)
-    print(f"handoff: {top_gds} holds the slice's own layout, copied unchanged")
-    sys.exit(0)
-
-options = pya.LoadLayoutOptions()
-options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
-top.read(slice_gds, options)
-merged = top.cell("bcd_slice")
-if digest(top, merged)[0] != own_digest:
-    fail(f"the merge of {slice_gds} left another slice layout in the top")
-if [cell.name for cell in top.top_cells()] != ["anatase_bcd"]:
-    fail(f"the merge of {slice_gds} left cells outside the top: {[cell.name for cell in top.top_cells()]}")
-top.write(out_gds)
-print(f"handoff: {top_gds} held another slice layout; {slice_gds} merged in its place")
+if held_digest != own_digest:
+    fail(f"{top_gds} holds another slice layout than {slice_gds}")
+print(f"handoff: {top_gds} holds the slice's own layout")
