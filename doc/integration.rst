@@ -671,19 +671,20 @@ flat timing checks. Clock skew and IR drop figures are in their tables above.
      - 23.6 ps, met (R16: 85.8 ps at SS, the 192 response registers behind the data gate)
      - R21, R22
    * - slice port registers from the mean, with the waiting queue (limit 50 ps)
-     - 58.6 ps at SS, 48.4 ps at TT, 43.3 ps at FF; the gated clock trees came out early, and the
-       tree stage now sets them against the ungated tree (not yet routed)
+     - 30.6 ps at SS, 29.6 ps at TT, 29.2 ps at FF, met (third build, with the tree stage's gated
+       trees set against the ungated tree)
      - R24
    * - slice setup at SS / hold at FF, with the waiting queue
-     - +3.6 ps / +3.0 ps, met; IR drop 0.48% VDD and 0.40% VSS
+     - +4.7 ps in ``signoff run`` / +10.7 ps after the finish stage, met; IR drop 0.48% VDD and
+       0.40% VSS
      - R24
 
 - The ECO at both levels routes every net again, since a route of the changed nets alone walked
   the whole die and stopped on pins without access points (R22). At the top that route gave back
   27.6 ps of setup (R23).
 - The slice signed off on its own before the waiting queue (R21, and again on the rebuild of
-  R22), and the top's ``levels`` check passed on that run (R23). With the queue (R24) it fails
-  one check, its port registers' clock skew at SS.
+  R22), and the top's ``levels`` check passed on that run (R23). With the queue, its third build
+  (R24) passes every check, and its recorded verdict reads FAIL only on a stale pending row.
 - The miss table's waiting queue hands freed entries to the waiting ports in the order in
   which they found the table busy (interface specification, table Where requests meet). Before
   R24 the port whose lookup arrived first took each entry that freed, and under a steady stream

@@ -370,13 +370,16 @@ Where requests meet
    * - a fill and an invalidate
      - A fill of a miss that was outstanding when the invalidate landed is decoded but not
        kept. The waiting requests miss again and the block is fetched anew, so such an
-       address can appear twice on the miss ports.
+       address can appear twice on the miss ports. Invalidates that land more often than a
+       miss can be fetched, installed and replayed can delay a waiting request for as long as
+       they continue.
    * - a format change in mid-traffic
      - A request accepted in a ``clk_tex`` cycle that begins after the ``clk_fab`` edge
        that completes the ``FORMAT_ENABLE`` write sees the new enables. A request accepted
        while the write is held may see either value, and when several bits change it may
-       also see a mix of old and new bits. A disabled format gives zero texels, an enabled
-       one its decoded texels.
+       also see a mix of old and new bits. A request accepted before the write and not yet
+       delivered may also see either value, or such a mix. A disabled format gives zero
+       texels, an enabled one its decoded texels.
    * - a miss in a slice whose four miss entries are busy
      - No entry changes and no miss is sent. The port waits in the slice's queue, and its
        request is retried after the slice's next install event (an install, a lock release or
@@ -447,10 +450,12 @@ Fabric reset alone (``rst_fab_n`` low)
   ``clk_fab`` edge after ``rst_fab_n`` falls, and ``ahb_hreadyout`` is first sampled 1
   again at the fourth edge after ``rst_fab_n`` rises, each one edge later if the first
   synchronizer flop misses the change. A transfer under way when ``rst_fab_n`` falls may
-  still complete at the first two edges. A transfer offered in the first ``clk_fab`` cycle
-  after the reset ends is held with wait states and then completes normally. The texture
-  domain keeps running and its counters keep counting. An invalidate pending when
-  the fabric reset asserts may or may not be carried out. Either outcome is allowed.
+  still complete at the first two edges. An address phase sampled at the first edge after
+  ``rst_fab_n`` falls (the second if the first synchronizer flop misses the change) may still
+  write its register. A transfer offered in the first ``clk_fab`` cycle after the reset ends
+  is held with wait states and then completes normally. The texture domain keeps running and
+  its counters keep counting. An invalidate pending when the fabric reset asserts may or may
+  not be carried out. Either outcome is allowed.
 
 AHB-Lite
 --------
@@ -473,8 +478,10 @@ and ``ahb_hprot`` are ignored, and bursts are treated as single transfers.
 - Counter reads take wait states while the value is sampled on ``clk_tex``, and then complete
   with OKAY. A read takes at least 4 + floor(2 T_tex / T_fab) and at most
   4 + floor(3 T_tex / T_fab) wait states (4 to 5 at 1.0 GHz / 400 MHz), and never more than
-  16. A counter read while ``STATUS[0]`` is 0, or one waiting when the texture domain enters
-  reset, ends with ERROR.
+  16. A counter read whose address phase comes g ``clk_fab`` cycles after the previous counter
+  read completed can take up to max(0, floor(3 T_tex / T_fab) + 1 - g) more (7 in all right
+  behind another at 1.0 GHz / 400 MHz). A counter read while ``STATUS[0]`` is 0, or one
+  waiting when the texture domain enters reset, ends with ERROR.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -488,7 +495,7 @@ and ``ahb_hprot`` are ignored, and bursts are treated as single transfers.
      - ``FORMAT_ENABLE``
      - RW
      - 0x7
-     - [0] BC6H unsigned, [1] BC6H signed, [2] BC7 enabled. Other bits read 0.
+     - [0] BC6H unsigned, [1] BC6H signed, [2] BC7 enabled
    * - 0x004
      - ``INVALIDATE``
      - W1, R
@@ -515,6 +522,8 @@ and ``ahb_hprot`` are ignored, and bursts are treated as single transfers.
      - R
      - 0
      - port cycles lost to slice conflicts
+
+Bits that the table does not name read 0.
 
 Write completion
 ~~~~~~~~~~~~~~~~

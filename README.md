@@ -24,10 +24,11 @@ The design as a whole is not signed off. The RTL was frozen at commit 112781e an
 times since, each for a report line recorded in the specification: an east merge register that
 brings the hit latency to 8 cycles, slice checks that wait for the first reset, the miss table's
 waiting queue, which R23's gate simulation of `fills` called for, and slice checks armed only
-after eight low reset edges. R24 rebuilt the slice with the queue and 0.12 um tag SRAM straps
-(`signoff run --record`: SIGNOFF FAIL, 27 passed, port register skew 58.6 ps at SS, IR drop 0.48%
-and 0.40%); commit 7478896 sets the gated clock trees against the ungated one at the tree stage,
-which read 9.2 to 14.7 ps there, and the slice's build with it has not finished. R24's trial of the
+after eight low reset edges. R24 rebuilt the slice with the queue and 0.12 um tag SRAM straps.
+Its third build, with the tree stage's gated trees set against the ungated one (commit 7478896),
+passes every check of `signoff run --record` (setup +4.7 ps at SS, hold +10.7 ps at FF after the
+finish stage, port register skew 30.6 ps, IR drop 0.48% and 0.40%), and the verdict reads FAIL
+only on a stale pending row, removed since. R24's trial of the
 top's tree stage and global route, with the trunk split at the middle of the die, read +2.7 ps of
 setup at SS and the texel registers 36.4 ps from the mean at FF on the global route. The slice's `signoff
 run --record` (R21) gives SIGNOFF PASS with 28 checks: R19's one miss, a pin's slew of 347.6 ps at
@@ -50,8 +51,8 @@ testbench at commit 964c106, whose `workload` run reads the same hit latency and
 | hit latency, west request register to east texel register | at most 12 cycles | 8 cycles | bench `workload` |
 | sustained conflict-free hits | 1 request per port per cycle | 1.0 | bench `workload` |
 | BC6H and BC7 decode, reserved modes included | bit-exact | 512 vectors in every slice, decoder unit bench at 4, 3 and 2 lanes | bench `modes`, `tests/decoder` |
-| `clk_tex` setup at SS, 30 ps uncertainty, 5% OCV | 1.0 GHz | slice: +11.2 ps in `signoff run` (R21; R19: +7.2 ps), +3.6 ps with the waiting queue (R24); top: -62.6 ps in `signoff run` (R10), -57.5 ps in R11, -56.9 ps at global route in R15, -81.7 ps at global route in R17 (an east merge gate's enable from a slice's response), -51.0 ps at global route in R20, -10.8 ps at global route and -76.3 ps on the routed extraction in R22 (before its ECO), -14.1 ps in `signoff run` after R23's ECO, -8.6 ps with the finish stage's flavour swap (R23, one endpoint), +2.7 ps at global route in R24's trial; flat across both levels -7.4 ps on R23 with sign-off's port budget reference | R10, R11, R15, R17, R19, R20, R21, R22, R23, R24 |
-| hold at SS and FF | no violation | slice: +3.1 ps at FF in `signoff run` (R21; R19: +9.7 ps), +3.0 ps (R24); top: -25.7 ps at FF in `signoff run` (R10), -17.6 ps at FF in R11, -7.7 ps at FF at global route in R15, -2.5 ps in R17, -4.6 ps in R20, +7.1 ps at FF and +26.8 ps at SS at global route in R22, met in `signoff run` in both modes at every corner (+8.8 ps, R23) | R10, R11, R15, R17, R19, R20, R21, R22, R23, R24 |
+| `clk_tex` setup at SS, 30 ps uncertainty, 5% OCV | 1.0 GHz | slice: +11.2 ps in `signoff run` (R21; R19: +7.2 ps), +4.7 ps with the waiting queue (R24, third build); top: -62.6 ps in `signoff run` (R10), -57.5 ps in R11, -56.9 ps at global route in R15, -81.7 ps at global route in R17 (an east merge gate's enable from a slice's response), -51.0 ps at global route in R20, -10.8 ps at global route and -76.3 ps on the routed extraction in R22 (before its ECO), -14.1 ps in `signoff run` after R23's ECO, -8.6 ps with the finish stage's flavour swap (R23, one endpoint), +2.7 ps at global route in R24's trial; flat across both levels -7.4 ps on R23 with sign-off's port budget reference | R10, R11, R15, R17, R19, R20, R21, R22, R23, R24 |
+| hold at SS and FF | no violation | slice: +3.1 ps at FF in `signoff run` (R21; R19: +9.7 ps), +10.7 ps at FF after the finish stage with the waiting queue (R24, third build); top: -25.7 ps at FF in `signoff run` (R10), -17.6 ps at FF in R11, -7.7 ps at FF at global route in R15, -2.5 ps in R17, -4.6 ps in R20, +7.1 ps at FF and +26.8 ps at SS at global route in R22, met in `signoff run` in both modes at every corner (+8.8 ps, R23) | R10, R11, R15, R17, R19, R20, R21, R22, R23, R24 |
 | slice cells | about 27,000 planned | 27,598 synthesized (LANES = 3, every flop kept; R12), 27,819 with the waiting queue (R24) | R12, R24 |
 | top cells of its own | 17,000 planned | 29,146 synthesized | R10 |
 | slice starting utilization | 54% | 54.2% (frozen outline 142.18 x 116.10 um, 16,507 um2) | R12 |
@@ -60,7 +61,7 @@ testbench at commit 964c106, whose `workload` run reads the same hit latency and
 | SLVT share | at most 28% of cells | slice 1.9% routed (R16); top 3.0% routed, 1.1% over both levels (R23) | R16, R23 |
 | routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation (R21); top routed on M2 to M7 with no violation (R10, R11, R23) | R10, R11, R21, R23 |
 | scan | full scan, chains by domain | slice 8 chains of 535 and 536 flops, the shift simulation passes on the routed netlist (R16); top 7 `clk_tex` chains and 1 `clk_fab` chain, all 72 chains pass on the routed top (R10) | R10, R16 |
-| port register skew | at most 50 ps from the mean | slice: 23.6 ps in `signoff run` (R21; R16: 85.8 ps at SS, the response registers behind a late clock gate), 58.6 ps at SS in R24 (the gated trees early); top 52.7, 52.5 and 59.0 ps at SS, TT and FF in `signoff run` (R23; R10: 66.5 ps at SS; met at every corner in R11), the fill router's registers early and the texel registers late | R10, R11, R21, R23, R24 |
+| port register skew | at most 50 ps from the mean | slice: 23.6 ps in `signoff run` (R21; R16: 85.8 ps at SS, the response registers behind a late clock gate), 30.6 ps at SS with the waiting queue (R24, third build; 58.6 ps on the build before the tree stage's gate balance); top 52.7, 52.5 and 59.0 ps at SS, TT and FF in `signoff run` (R23; R10: 66.5 ps at SS; met at every corner in R11), the fill router's registers early and the texel registers late | R10, R11, R21, R23, R24 |
 | static IR drop | at most 2% per rail (0.5% slice, 1.5% top) | slice 0.33% VDD and 0.33% VSS in `signoff run` (R21; R14: 0.54% and 0.61%), 0.48% and 0.40% with the 0.12 um tag SRAM straps (R24); top 0.71% VDD and 0.69% VSS in `signoff run` (R23; R10: 4.84% and 4.04%); sum 1.03% in the target check | R21, R23, R24 |
 
 ## Status
