@@ -73,7 +73,8 @@ Constraints
 There is one SDC per level and mode in ``constraints/``, in ps and fF. The functional mode holds
 ``scan_en`` at 0 and the shift mode at 1, with both clocks at 10 ns in shift. Port delays count
 from the mean clock arrival at the registers (``at_mean_arrival``). Cells and nets carry 5% early
-and late derates, and the fakeram instances 10%, because their views are typical only.
+and late derates. The fakeram instances carry the kit's corner spread on top, because their views
+are typical only (specification, Wrappers).
 
 The crossings between ``clk_fab`` and ``clk_tex`` and the reset pins are bounded to 1 ns with
 ``set_max_delay -ignore_clock_latency`` and have no hold check. There are no clock groups.

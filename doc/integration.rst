@@ -341,7 +341,7 @@ Clocks
      - the AHB-Lite slave, asynchronous to ``clk_tex``
 
 Both constraints use 30 ps of setup and 8 ps of hold uncertainty and 5% early and late derates
-(10% on the SRAMs). The crossings between the clocks go through two-flop synchronizers and are
+(on the SRAMs 1.50 late and 0.70 early, from the kit's corner spread). The crossings between the clocks go through two-flop synchronizers and are
 bounded to 1 ns with no hold check, so the chip may run the clocks from unrelated sources.
 ``clk_fab`` must stay at most half the frequency of ``clk_tex``, because a ``FORMAT_ENABLE`` write
 in the first ``clk_fab`` cycles after a texture reset is safe only then.
@@ -615,8 +615,9 @@ What is estimated
 These figures rest on models or abstracts and are estimates, not measurements of the layout:
 
 - Every timing figure through an SRAM. The fakeram views are typical only (218 ps clock to output,
-  50 ps setup and hold) and carry a 10% derate at SS and FF. This covers the slice's slack, the
-  slice Liberty's arcs and the top's and flat timing through the slices.
+  50 ps setup and hold) and carry derates taken from the kit's corner spread (late 1.50, early
+  0.70, setup checks 1.43; specification, Wrappers). This covers the slice's slack, the slice
+  Liberty's arcs and the top's and flat timing through the slices.
 - The top's timing rests on the slice's timing views. Flat timing over both levels' netlists and
   SPEF is the check of that. On R23 it read within 1.2 ps of sign-off at the top's paths.
 - Wire parasitics at SS and FF, since one extraction model serves every corner (see SPEF).

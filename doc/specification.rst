@@ -716,8 +716,31 @@ Wrappers
 SRAMs sit behind ``bcd_sram_data`` (one fakeram7_128x64) and ``bcd_sram_tag`` (one
 fakeram7_64x28), synchronizers behind ``bcd_sync2`` and clock gates behind
 ``bcd_clock_gate``. The fakeram views are typical only (clock to output 218 ps, setup and
-hold 50 ps). We derate them by 10% at the other corners, and every figure that rests on them
-is an estimate.
+hold 50 ps), so every figure that rests on them is an estimate. We scale them by the kit's own
+spread between corners, read from the clock-to-output tables of ``DFFHQNx1_ASAP7_75t_L`` (49
+entries each), since a flop's launch is the closest kit cell to an SRAM's clocked read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ratio
+     - lowest
+     - median
+     - highest
+   * - SS against TT
+     - 1.38
+     - 1.43
+     - 1.52
+   * - FF against TT
+     - 0.70
+     - 0.74
+     - 0.76
+
+``BUFx4_ASAP7_75t_L`` spreads alike (1.22 to 1.51 at SS, 0.71 to 0.83 at FF). The median
+times the 5% OCV gives the SRAM delays a late derate of 1.50 and an early derate of 0.70. The
+setup checks take the median alone (1.43), and the hold checks none, which is the safe side at
+FF. The SDC cannot tell the corners apart, so both derates apply at every corner: the late one
+makes setup at FF and TT pessimistic, the early one hold at SS and TT.
 
 Cell counts
 -----------

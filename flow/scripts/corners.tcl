@@ -16,7 +16,7 @@ if {$level eq "bcd_slice"} {
 
 # TIMING VIEWS AT SS AND FF
 # From the clock tree on, hold is repaired at both corners in one session. The SRAM views are typical
-# only, so the same view serves both corners under the SDC's 10% derate.
+# only, so the same view serves both corners under the SDC's SRAM derates.
 suppress_message STA 1212
 define_corners ss ff
 foreach {corner process} {ss SS ff FF} {
