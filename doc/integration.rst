@@ -341,8 +341,9 @@ Clocks
      - the AHB-Lite slave, asynchronous to ``clk_tex``
 
 Both constraints use 30 ps of setup and 8 ps of hold uncertainty and 5% early and late derates
-(on the SRAMs 1.50 late and 0.70 early, from the kit's corner spread). The crossings between the clocks go through two-flop synchronizers and are
-bounded to 1 ns with no hold check, so the chip may run the clocks from unrelated sources.
+(on the SRAMs 1.50 late and 0.70 early, from the kit's corner spread). The crossings between the
+clocks go through two-flop synchronizers and are bounded to 1 ns with no hold check, so the chip
+may run the clocks from unrelated sources.
 ``clk_fab`` must stay at most half the frequency of ``clk_tex``, because a ``FORMAT_ENABLE`` write
 in the first ``clk_fab`` cycles after a texture reset is safe only then.
 
