@@ -36,6 +36,12 @@ module anatase_bcd_tb;
   localparam int SOLE_SPACING = 150;       // idle cycles after each fill in sole_waiter
   localparam int SOLE_SETTLE = 40;         // cycles for a replay to reach MISS_COUNT in sole_waiter
   localparam int DROP_LIMIT = 300;         // acceptance to delivery behind a head that cannot return
+  localparam int REPLAY_DELAY = 100;       // memory latency in enable_replay's directed scenario
+  localparam int REPLAY_WRITE_EDGE = 25;   // its FORMAT_ENABLE write starts here, from port 1's first accept
+  localparam int REPLAY_RESTORE_EDGE = 462;   // and FORMAT_ENABLE returns to 0x7 here
+  localparam int REPLAY_LIMIT = 2 * (276 + 2 * REPLAY_DELAY);   // any wait there, derived at enable_replay
+  localparam int CHURN_DELAY = 60;         // longest memory latency in enable_churn
+  localparam int CHURN_LIMIT = 276 + 2 * CHURN_DELAY + 6 * LOCK_LIFETIME;   // any wait there, derived at enable_churn
 
   // CLOCKS AND RESETS
   real tex_period = 1.0;
@@ -209,6 +215,8 @@ module anatase_bcd_tb;
     logic [15:0] position;
     int gap;                          // idle cycles before it is presented
     bit measure;
+    bit given;                        // texels given, not taken from the vectors
+    logic [255:0] texels;
   } request_t;
 
   typedef struct {
@@ -216,7 +224,9 @@ module anatase_bcd_tb;
     logic [1:0] format;
     logic [15:0] position;
     logic [255:0] texels;
+    logic [255:0] decoded;            // the texels with the format enabled
     bit bypass;
+    bit either;                       // its enable bit changed while it was outstanding: decoded or zero
     bit learn;                        // no reference: the first delivery sets it
     bit measure;
     longint accepted;
@@ -246,6 +256,13 @@ module anatase_bcd_tb;
   int fabric_reset_high = 99;          // fabric edges since rst_fab_n rose
   bit exact_latency = 1'b0;           // every response at the hit latency
 
+  // FORMAT_ENABLE writes under traffic. From the start of a write until it is in force, a request
+  // may see the old or the new enables, bit by bit (interface specification, Where requests
+  // meet), and so may any request that is outstanding across the write.
+  bit enable_moving = 1'b0;           // a write is under way, from enable_model to enable_next
+  logic [2:0] enable_next = 3'b111;
+  longint enable_address_cycle = -1;  // texture cycle of the last FORMAT_ENABLE write's address phase
+
   // statistics
   int accepted_count [PORTS] = '{0, 0, 0, 0};
   int delivered_count [PORTS] = '{0, 0, 0, 0};
@@ -261,6 +278,9 @@ module anatase_bcd_tb;
   longint measure_last [PORTS] = '{-1, -1, -1, -1};
   int measure_accepted [PORTS] = '{0, 0, 0, 0};
   int fill_ties = 0;
+  int either_decoded = 0;             // responses that could be zero or decoded, by what they were
+  int either_zero = 0;
+  int either_unknown = 0;             // such responses whose decoded texels are zero: hit or not unknown
   int learned_checks = 0;
   int crossed_fills = 0;
   longint miss_time [2][$];
@@ -271,6 +291,7 @@ module anatase_bcd_tb;
     logic [33:0] address;
     longint accepted;
     longint delivered;
+    logic [255:0] texels;
   } delivery_t;
 
   delivery_t deliveries [PORTS][$];
@@ -350,6 +371,22 @@ module anatase_bcd_tb;
     request.position = position < 0 ? random_position() : 16'(position);
     request.gap = gap;
     request.measure = measure;
+    request.given = 1'b0;
+    request.texels = '0;
+    stimulus[port].push_back(request);
+  endfunction
+
+  // A request whose texels are given by value, for a block that is given by value as well.
+  function automatic void send_given(int port, logic [33:0] address, logic [1:0] format, logic [15:0] position,
+                                     logic [255:0] texels, int gap = 0);
+    request_t request;
+    request.address = address;
+    request.format = format;
+    request.position = position;
+    request.gap = gap;
+    request.measure = 1'b0;
+    request.given = 1'b1;
+    request.texels = texels;
     stimulus[port].push_back(request);
   endfunction
 
@@ -393,12 +430,28 @@ module anatase_bcd_tb;
         end else begin
           expect_t head;
           int latency;
+          bit unknown;
           head = pending[p].pop_front();
           latency = int'(cycle - head.accepted) - 1;
           delivered_count[p]++;
+
+          // Either value of a changing enable bit: zero texels, or the decoded ones as a hit.
+          unknown = head.either && !head.learn && head.decoded == '0;
+          if (head.either) begin
+            if (unknown) begin
+              either_unknown++;
+            end else if (txl_data[p] === '0) begin
+              either_zero++;
+              head.bypass = 1'b1;
+              head.learn = 1'b0;
+              head.texels = '0;
+            end else begin
+              either_decoded++;
+            end
+          end
           if (head.bypass) begin
             bypass_count++;
-          end else begin
+          end else if (!unknown) begin
             slice_hits++;
           end
           if (latency > longest_wait[p]) begin
@@ -409,7 +462,7 @@ module anatase_bcd_tb;
           end
           last_delivery[p] = cycle;
           if (log_deliveries) begin
-            deliveries[p].push_back('{head.address, head.accepted, cycle});
+            deliveries[p].push_back('{head.address, head.accepted, cycle, txl_data[p]});
           end
           if (head.learn) begin
             for (int j = 0; j < 4; j++) begin
@@ -507,11 +560,16 @@ module anatase_bcd_tb;
         entry.address = head.address;
         entry.format = head.format;
         entry.position = head.position;
-        entry.bypass = head.format == FORMAT_RESERVED || !enable_model[head.format];
+        entry.either = head.format != FORMAT_RESERVED && enable_moving
+                       && enable_next[head.format] != enable_model[head.format];
+        entry.bypass = !entry.either && (head.format == FORMAT_RESERVED || !enable_model[head.format]);
         entry.measure = head.measure;
         entry.accepted = cycle;
-        entry.texels = expected_texels(vector_of(head.address), head.format, head.position, !entry.bypass);
-        entry.learn = !entry.bypass && vector_format[vector_of(head.address)] != {2'b00, head.format};
+        entry.decoded = head.given ? head.texels
+                                   : expected_texels(vector_of(head.address), head.format, head.position, 1'b1);
+        entry.texels = entry.bypass ? '0 : entry.decoded;
+        entry.learn = !head.given && !entry.bypass
+                      && vector_format[vector_of(head.address)] != {2'b00, head.format};
         if (!entry.bypass) begin
           requested[head.address] = 1'b1;
         end
@@ -621,6 +679,13 @@ module anatase_bcd_tb;
     end
   end
 
+  // The texture cycle in which a FORMAT_ENABLE write's address phase is taken.
+  always @(posedge clk_fab) begin
+    if (ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_hwrite && ahb_haddr == REG_FORMAT_ENABLE) begin
+      enable_address_cycle = cycle;
+    end
+  end
+
   initial begin
     for (int p = 0; p < PORTS; p++) begin
       req_valid[p] = 1'b0;
@@ -719,6 +784,31 @@ module anatase_bcd_tb;
     repeat (3) @(posedge clk_fab);
     repeat (12) @(posedge clk_tex);
     enable_model = value;
+  endtask
+
+  // A FORMAT_ENABLE write under traffic. Requests outstanding when it starts, and those accepted
+  // until it is in force, may see either value of each bit that changes. A request accepted in a
+  // clk_tex cycle that begins after the clk_fab edge that completes the write sees the new value,
+  // so the model takes it a tenth of a period after the first clk_tex edge that follows.
+  task automatic enable_write(logic [2:0] value);
+    enable_next = value;
+    enable_moving = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < pending[p].size(); i++) begin
+        if (!pending[p][i].either && pending[p][i].format != FORMAT_RESERVED
+            && value[pending[p][i].format] == pending[p][i].bypass) begin
+          pending[p][i].either = 1'b1;
+          pending[p][i].bypass = 1'b0;
+          pending[p][i].texels = pending[p][i].decoded;
+          requested[pending[p][i].address] = 1'b1;
+        end
+      end
+    end
+    register_write(REG_FORMAT_ENABLE, {29'd0, value});
+    @(posedge clk_tex);
+    #(tex_period * 0.1);
+    enable_model = value;
+    enable_moving = 1'b0;
   endtask
 
   task automatic invalidate_all();
@@ -1830,6 +1920,47 @@ module anatase_bcd_tb;
     wait_quiet();
   endtask
 
+  // BC6H SIGNED -1
+  // finish_unquantize of the BC6H Format, Direct3D 11 documentation (section Unquantization of
+  // Color Endpoints) scales a signed component's magnitude first and sets the sign only if the
+  // scaled value is still negative, so an interpolated -1 gives +0 (0x0000), not 0x8000. In this
+  // block R and G interpolate to -1 at positions 0, 1, 5 and 6, where B gives 0xBA20. The block
+  // and its texels are typed in here, apart from the vector files. With every format enabled,
+  // port 0 asks for them in slice 0 alone first, and then in the other seven slices.
+  localparam logic [127:0] MINUS_ONE_BLOCK = 128'h90f8096f443899161fffffffffffffef;
+  localparam logic [63:0] MINUS_ONE_TEXEL = 64'h3c00ba2000000000;
+
+  task automatic signed_minus_one();
+    logic [33:0] blocks [8];
+    for (int p = 0; p < port_count; p++) begin
+      deliveries[p].delete();
+    end
+    log_deliveries = 1'b1;
+    for (int s = 0; s < slice_count; s++) begin
+      blocks[s] = fresh_block(pick_vector(FORMAT_BC6H_SF16), s, $urandom_range(63, 0));
+      given_block[blocks[s]] = MINUS_ONE_BLOCK;
+      send_given(0, blocks[s], FORMAT_BC6H_SF16, 16'h6510, {4{MINUS_ONE_TEXEL}});
+      if (s == 0) begin
+        wait_traffic();
+      end
+    end
+    wait_traffic();
+    log_deliveries = 1'b0;
+    if (deliveries[0].size() != slice_count) begin
+      fail($sformatf("signed_minus_one: %0d of %0d requests delivered", deliveries[0].size(), slice_count));
+    end
+    foreach (deliveries[0][i]) begin
+      for (int j = 0; j < 4; j++) begin
+        if (deliveries[0][i].texels[64*j +: 64] !== MINUS_ONE_TEXEL) begin
+          fail($sformatf("signed_minus_one: slice %0d block 0x%09x format 1 texel %0d (position %0d) is 0x%016x, expected 0x%016x",
+                         slice_of(deliveries[0][i].address), deliveries[0][i].address, j, (16'h6510 >> (4 * j)) & 15,
+                         deliveries[0][i].texels[64*j +: 64], MINUS_ONE_TEXEL));
+        end
+      end
+    end
+    $display("signed_minus_one: %0d requests for positions 0, 1, 5 and 6, one in each slice", deliveries[0].size());
+  endtask
+
   // Reserved and disabled formats, and formats that differ from the block,
   // return zero texels at the hit latency without a miss.
   task automatic test_formats();
@@ -2886,6 +3017,325 @@ module anatase_bcd_tb;
     end
   endtask
 
+  // FORMAT CHANGES UNDER REPLAYS
+  // Waits until every port has drained, and fails at once when a port with a request outstanding
+  // goes more than limit cycles without a delivery.
+  task automatic wait_served(int limit, string what);
+    while (traffic_busy()) begin
+      @(posedge clk_tex);
+      for (int p = 0; p < port_count; p++) begin
+        if (pending[p].size() > 0) begin
+          longint since;
+          since = pending[p][0].accepted > last_delivery[p] ? pending[p][0].accepted : last_delivery[p];
+          if (cycle - since > longint'(limit)) begin
+            fail($sformatf("%s: port %0d went %0d cycles without a delivery, request for address 0x%09x format %0d accepted at cycle %0d, %0d outstanding, its block %s the memory",
+                           what, p, cycle - since, pending[p][0].address, pending[p][0].format,
+                           pending[p][0].accepted, pending[p].size(),
+                           misses_of.exists(pending[p][0].address) ? "was asked of" : "never reached"));
+            finish_bench();
+          end
+        end
+      end
+    end
+  endtask
+
+  int replayed_shown = 0;
+
+  function automatic void show_replayed(longint base);
+    for (int r = replayed_shown; r < 2; r++) begin
+      if (r < deliveries[0].size()) begin
+        replayed_shown++;
+        if (deliveries[0][r].texels == '0) begin
+          $display("enable_replay: port 0 request %0d delivered at edge %0d with zero texels", r,
+                   deliveries[0][r].delivered - base);
+        end else begin
+          $display("enable_replay: port 0 request %0d delivered at edge %0d with decoded texels", r,
+                   deliveries[0][r].delivered - base);
+        end
+      end else begin
+        $display("enable_replay: port 0 request %0d not delivered by edge %0d", r, cycle - base);
+      end
+    end
+  endfunction
+
+  // Edges count from port 1's first accept, at 1.0 GHz and 400 MHz with a memory latency D of
+  // 100 cycles and every format enabled. Port 1 asks in format 0 for four blocks of slice 1 (sets
+  // 1 to 4) at edges 0 to 3, and their misses take all four miss entries there. Port 0's request
+  // 0, format 1 for set 20, follows at edge 6 and finds the table busy, and its request 1, format
+  // 0 for set 21, at edge 7. FORMAT_ENABLE = 0x5 is written from about edge 27 and is in force
+  // long before the fills of about edge 110, so request 0 is replayed after its format was
+  // disabled. It was outstanding across the write and may come back decoded or zero, but format
+  // 0 stays enabled, so request 1 must be fetched and delivered with its decoded texels
+  // (interface specification, Responses and Where requests meet). FORMAT_ENABLE returns to 0x7
+  // at edge 462, and port 0's later requests, to slice 1 and to another slice, must be delivered
+  // too. Each block holds a vector of the format it is asked in, so every texel is checked.
+  // Bound: request 0 may wait as the late port of waiting_ports does, 276 + 2D cycles, and
+  // request 1 as long again once request 0 is served, so no port may go 2 (276 + 2D) = 952
+  // cycles without a delivery.
+  task automatic enable_replay();
+    logic [33:0] streamed [4];
+    logic [33:0] waiting [2];
+    logic [1:0] waiting_format [2];
+    longint base;
+    longint written;
+    longint address_edge;
+    longint restored;
+    longint fills [2];
+    int fills_before;
+
+    streamed = '{34'h0_6e3a_4208, 34'h3_b47c_7815, 34'h2_dbc6_be1e, 34'h1_e108_f423};
+    waiting = '{34'h1_edf0_8ea6, 34'h3_333a_c4ab};
+    waiting_format = '{FORMAT_BC6H_SF16, FORMAT_BC6H_UF16};
+    for (int b = 0; b < loop_bound(4); b++) begin
+      rewritten[streamed[b]] = pick_vector(FORMAT_BC6H_UF16);
+      used_address[streamed[b]] = 1'b1;
+      if (slice_of(streamed[b]) != 3'd1 || streamed[b][8:3] != 6'(b + 1)) begin
+        fail($sformatf("enable_replay: bench: block 0x%09x is not in set %0d of slice 1", streamed[b], b + 1));
+      end
+    end
+    for (int r = 0; r < loop_bound(2); r++) begin
+      rewritten[waiting[r]] = pick_vector(waiting_format[r]);
+      used_address[waiting[r]] = 1'b1;
+      if (slice_of(waiting[r]) != 3'd1 || waiting[r][8:3] != 6'(20 + r)) begin
+        fail($sformatf("enable_replay: bench: block 0x%09x is not in set %0d of slice 1", waiting[r], 20 + r));
+      end
+    end
+    memory_delay_min = '{REPLAY_DELAY, REPLAY_DELAY};
+    memory_delay_max = '{REPLAY_DELAY, REPLAY_DELAY};
+    memory_ready_percent = '{100, 100};
+    longest_gap = '{0, 0, 0, 0};
+    replayed_shown = 0;
+    fills_before = memory_delivered[0] + memory_delivered[1];
+    for (int p = 0; p < port_count; p++) begin
+      deliveries[p].delete();
+    end
+    log_deliveries = 1'b1;
+
+    // PORT 1 TAKES THE ENTRIES, PORT 0 WAITS
+    @(negedge clk_tex);
+    for (int b = 0; b < loop_bound(4); b++) begin
+      send(1, streamed[b], 0, 1'b0, FORMAT_BC6H_UF16);
+    end
+    send(0, waiting[0], 6, 1'b0, waiting_format[0]);
+    send(0, waiting[1], 0, 1'b0, waiting_format[1]);
+    while (pending[0].size() < 2) begin
+      @(posedge clk_tex);
+    end
+    @(negedge clk_tex);
+    base = pending[1][0].accepted;
+    for (int b = 0; b < loop_bound(4); b++) begin
+      if (pending[1][b].accepted != base + b) begin
+        fail($sformatf("enable_replay: bench: port 1 request %0d accepted at edge %0d, expected %0d", b,
+                       pending[1][b].accepted - base, b));
+      end
+    end
+    for (int r = 0; r < loop_bound(2); r++) begin
+      if (pending[0][r].accepted != base + 6 + r) begin
+        fail($sformatf("enable_replay: bench: port 0 request %0d accepted at edge %0d, expected %0d", r,
+                       pending[0][r].accepted - base, 6 + r));
+      end
+    end
+
+    // FORMAT 1 DISABLED BEFORE THE FILLS
+    while (cycle < base + REPLAY_WRITE_EDGE) begin
+      @(posedge clk_tex);
+    end
+    enable_write(3'b101);
+    written = cycle;
+    address_edge = enable_address_cycle;
+    if (memory_delivered[0] + memory_delivered[1] != fills_before || misses_of.exists(waiting[0])) begin
+      fail($sformatf("enable_replay: bench: FORMAT_ENABLE = 0x5 in force at edge %0d, after a fill or with port 0's request 0 fetched",
+                     written - base));
+    end
+    while (cycle < base + REPLAY_RESTORE_EDGE) begin
+      @(posedge clk_tex);
+    end
+
+    // FORMAT 1 BACK, LATER REQUESTS OF PORT 0
+    enable_write(3'b111);
+    restored = cycle;
+    send(0, waiting[1], 0, 1'b0, waiting_format[1]);
+    send(0, waiting[0], 0, 1'b0, waiting_format[0]);
+    send(0, fresh_block(pick_vector(-1), 1, 22), 0);
+    send(0, fresh_block(pick_vector(-1), 1, 23), 0);
+    send(0, fresh_block(pick_vector(-1), 6, $urandom_range(63, 0)), 0);
+    send(0, streamed[0], 0, 1'b0, FORMAT_BC6H_UF16);
+    fills = '{-1, -1};
+    for (int b = 0; b < loop_bound(4); b++) begin
+      if (first_fill.exists(streamed[b])) begin
+        if (fills[0] < 0 || first_fill[streamed[b]] < fills[0]) begin
+          fills[0] = first_fill[streamed[b]];
+        end
+        if (first_fill[streamed[b]] > fills[1]) begin
+          fills[1] = first_fill[streamed[b]];
+        end
+      end
+    end
+    $display("enable_replay: FORMAT_ENABLE = 0x5 address phase at edge %0d, in force by edge %0d, 0x7 again by edge %0d; port 1's fills at edges %0d to %0d",
+             address_edge - base, written - base, restored - base, fills[0] - base, fills[1] - base);
+    show_replayed(base);
+    wait_served(REPLAY_LIMIT, "enable_replay");
+    log_deliveries = 1'b0;
+    show_replayed(base);
+    $display("enable_replay: ports 0 and 1 longest without a delivery %0d and %0d cycles", longest_gap[0],
+             longest_gap[1]);
+    for (int p = 0; p < loop_bound(2); p++) begin
+      if (longest_gap[p] > REPLAY_LIMIT) begin
+        fail($sformatf("enable_replay: port %0d went %0d cycles without a delivery", p, longest_gap[p]));
+      end
+    end
+    wait_quiet(20);
+  endtask
+
+  // RANDOM FORMAT CHANGES
+  // The active ports ask for blocks of two slices, one in each pair: new blocks that miss, blocks
+  // that any port asked for before, which hit or merge, and now and then format 3. A block is
+  // asked for in its own format, at positions whose texels are not all zero. The requests come
+  // in bursts, each drained before the next, so the slices fall idle now and then. Throughout,
+  // FORMAT_ENABLE is rewritten with a random value 20 to 60 cycles after each write is in force.
+  // Each request must be delivered once, in its port's order, with its decoded texels if its
+  // format's enable bit held 1 while it was outstanding, with zero texels if it held 0, and with
+  // either where the bit changed (interface specification, Responses and Where requests meet).
+  // Bound, with D the longest memory latency: a request waits at most as the late port of
+  // waiting_ports does, 276 + 2D cycles, where no fill waits for a victim. Here each of the four
+  // fills ahead of it and its own may find both ways of its set locked and wait out a lock
+  // (5 x 64), and a queue head whose port has stopped on the other slice is dropped only after
+  // a 64-cycle window (64): 276 + 2D + 6 x 64 = 780 cycles at D = 60. A request may wait behind
+  // the 15 others of its port, so the latency bound is 16 times that.
+  bit churn_on = 1'b0;
+  bit churn_running = 1'b0;
+  int churn_writes = 0;
+
+  task automatic churn_enables();
+    churn_running = 1'b1;
+    while (churn_on) begin
+      repeat ($urandom_range(60, 20)) @(posedge clk_tex);
+      if (churn_on) begin
+        enable_write(3'($urandom_range(7, 0)));
+        churn_writes++;
+      end
+    end
+    churn_running = 1'b0;
+  endtask
+
+  function automatic logic [15:0] visible_position(logic [33:0] address, int format);
+    logic [15:0] position;
+    for (int i = 0; i < 32; i++) begin
+      position = random_position();
+      if (expected_texels(vector_of(address), 2'(format), position, 1'b1) != '0) begin
+        return position;
+      end
+    end
+    return position;
+  endfunction
+
+  function automatic string port_list(int ports [$]);
+    string text;
+    text = "";
+    foreach (ports[i]) begin
+      text = {text, i == 0 ? "" : ",", $sformatf("%0d", ports[i])};
+    end
+    return text;
+  endfunction
+
+  task automatic enable_churn(int ports [$], int bursts, int count);
+    int slices [2];
+    int pair_a [4] = '{0, 1, 4, 5};
+    int pair_b [4] = '{2, 3, 6, 7};
+    logic [33:0] blocks [$];
+    int writes_before;
+    int decoded_before;
+    int zero_before;
+    int bypass_before;
+    int hits_before;
+    int saved_bound;
+
+    repeat (LOCK_LIFETIME) @(posedge clk_tex);
+    slices[0] = pair_a[$urandom_range(3, 0)];
+    slices[1] = pair_b[$urandom_range(3, 0)];
+    memory_delay_min = '{CHURN_DELAY / 4, CHURN_DELAY / 4};
+    memory_delay_max = '{CHURN_DELAY, CHURN_DELAY};
+    memory_ready_percent = '{100, 100};
+    longest_gap = '{0, 0, 0, 0};
+    writes_before = churn_writes;
+    decoded_before = either_decoded;
+    zero_before = either_zero;
+    bypass_before = bypass_count;
+    hits_before = slice_hits;
+    saved_bound = latency_bound;
+    latency_bound = 16 * CHURN_LIMIT;
+    churn_on = 1'b1;
+    fork
+      churn_enables();
+    join_none
+
+    // Each burst drains before the next, so the slices fall idle between bursts.
+    for (int b = 0; b < bursts; b++) begin
+      for (int k = 0; k < count; k++) begin
+        foreach (ports[i]) begin
+          logic [33:0] address;
+          int choice;
+          int format;
+          int gap;
+          choice = $urandom_range(19, 0);
+          if (choice < 11 || blocks.size() == 0) begin
+            int vector;
+            do begin
+              vector = pick_vector(-1);
+            end while (vector_texel[vector] == '0);
+            address = fresh_block(vector, slices[$urandom_range(1, 0)], $urandom_range(63, 0));
+            blocks.push_back(address);
+          end else begin
+            address = blocks[$urandom_range(blocks.size() - 1, blocks.size() > 24 ? blocks.size() - 24 : 0)];
+          end
+          format = choice == 19 ? FORMAT_RESERVED : format_of(address);
+          gap = $urandom_range(3, 0) == 0 ? $urandom_range(6, 1) : 0;
+          send(ports[i], address, gap, 1'b0, format, visible_position(address, format_of(address)));
+        end
+      end
+      wait_served(CHURN_LIMIT, "enable_churn");
+    end
+    churn_on = 1'b0;
+    while (churn_running) begin
+      @(posedge clk_tex);
+    end
+    enable_write(3'b111);
+    wait_quiet(20);
+    latency_bound = saved_bound;
+    $display("enable_churn: ports %s on slices %0d and %0d, %0d bursts of %0d requests a port, %0d FORMAT_ENABLE writes; with the enable bit fixed %0d decoded and %0d zero, with it changing %0d decoded and %0d zero; longest without a delivery %0d/%0d/%0d/%0d",
+             port_list(ports), slices[0], slices[1], bursts, count, churn_writes - writes_before,
+             slice_hits - hits_before - (either_decoded - decoded_before),
+             bypass_count - bypass_before - (either_zero - zero_before), either_decoded - decoded_before,
+             either_zero - zero_before, longest_gap[0], longest_gap[1], longest_gap[2], longest_gap[3]);
+    for (int p = 0; p < port_count; p++) begin
+      if (longest_gap[p] > CHURN_LIMIT) begin
+        fail($sformatf("enable_churn: port %0d went %0d cycles without a delivery", p, longest_gap[p]));
+      end
+      if (accepted_count[p] != delivered_count[p]) begin
+        fail($sformatf("enable_churn: port %0d accepted %0d requests and delivered %0d", p, accepted_count[p],
+                       delivered_count[p]));
+      end
+    end
+  endtask
+
+  task automatic test_enable_replay();
+    int all [$] = '{0, 1, 2, 3};
+    int alone [$];
+    enable_replay();
+    for (int r = 0; r < loop_bound(3); r++) begin
+      enable_churn(all, 20, 6);
+    end
+    for (int r = 0; r < loop_bound(2); r++) begin
+      alone.delete();
+      alone.push_back($urandom_range(3, 0));
+      enable_churn(alone, 20, 15);
+    end
+    if (either_decoded == 0 || either_zero == 0) begin
+      fail($sformatf("enable_replay: %0d decoded and %0d zero responses with the enable bit changing, expected both kinds",
+                     either_decoded, either_zero));
+    end
+  endtask
+
   // MAIN
   initial begin
     string directory;
@@ -2963,7 +3413,10 @@ module anatase_bcd_tb;
       end
       "reset_tex": test_reset_tex();
       "reset_fab": test_reset_fab();
-      "formats": test_formats();
+      "formats": begin
+        signed_minus_one();
+        test_formats();
+      end
       "all_locked": begin
         test_all_locked();
         test_replay_lock();
@@ -2972,6 +3425,7 @@ module anatase_bcd_tb;
         test_sole_waiter();
         test_dropped_head();
       end
+      "enable_replay": test_enable_replay();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2983,7 +3437,16 @@ module anatase_bcd_tb;
                        memory_delivered[m], memory_dropped[m]));
       end
     end
-    register_expect(REG_HIT_COUNT, 32'(slice_hits), "HIT_COUNT against delivered hits");
+    if (either_unknown == 0) begin
+      register_expect(REG_HIT_COUNT, 32'(slice_hits), "HIT_COUNT against delivered hits");
+    end else begin
+      logic [31:0] hits;
+      register_read(REG_HIT_COUNT, hits);
+      if (hits < 32'(slice_hits) || hits > 32'(slice_hits + either_unknown)) begin
+        fail($sformatf("HIT_COUNT %0d, expected %0d delivered hits and up to %0d responses of unknown kind", hits,
+                       slice_hits, either_unknown));
+      end
+    end
     finish_bench();
   end
 

@@ -107,7 +107,7 @@ module bcd_tb_memory
         fill_q <= 1'b1;
       end else if (queue.size() > 0 && !hold && quiet == 0 && queue[0].due <= cycle) begin
         fill_q <= 1'b1;
-        data_q <= vector_block[vector_of(queue[0].address)];
+        data_q <= block_of(queue[0].address);
       end else begin
         fill_q <= 1'b0;
       end

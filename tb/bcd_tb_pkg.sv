@@ -49,6 +49,16 @@ package bcd_tb_pkg;
     return int'(address[33:25] ^ address_fold(address[24:0]));
   endfunction
 
+  // A block given by value for a directed check, apart from the vector files.
+  logic [127:0] given_block [logic [33:0]];
+
+  function automatic logic [127:0] block_of(logic [33:0] address);
+    if (given_block.exists(address)) begin
+      return given_block[address];
+    end
+    return vector_block[vector_of(address)];
+  endfunction
+
   function automatic logic [33:0] make_address(int vector, int slice, int set, logic [15:0] salt);
     logic [33:0] address;
     address[24:12] = salt[12:0];
