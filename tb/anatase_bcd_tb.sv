@@ -37,8 +37,8 @@ module anatase_bcd_tb;
   localparam int SOLE_SETTLE = 40;         // cycles for a replay to reach MISS_COUNT in sole_waiter
   localparam int DROP_LIMIT = 300;         // acceptance to delivery behind a head that cannot return
   localparam int REPLAY_DELAY = 100;       // memory latency in enable_replay's directed scenario
-  localparam int REPLAY_WRITE_EDGE = 25;   // its FORMAT_ENABLE write starts here, from port 1's first accept
-  localparam int REPLAY_RESTORE_EDGE = 462;   // and FORMAT_ENABLE returns to 0x7 here
+  localparam int REPLAY_WRITE_EDGE = 25;   // FORMAT_ENABLE = 0x5 from port 1's first accept
+  localparam int REPLAY_RESTORE_EDGE = 462;   // FORMAT_ENABLE = 0x7 again
   localparam int REPLAY_LIMIT = 2 * (276 + 2 * REPLAY_DELAY);   // any wait there, derived at enable_replay
   localparam int CHURN_DELAY = 60;         // longest memory latency in enable_churn
   localparam int CHURN_LIMIT = 276 + 2 * CHURN_DELAY + 6 * LOCK_LIFETIME;   // any wait there, derived at enable_churn
@@ -226,7 +226,7 @@ module anatase_bcd_tb;
     logic [255:0] texels;
     logic [255:0] decoded;            // the texels with the format enabled
     bit bypass;
-    bit either;                       // its enable bit changed while it was outstanding: decoded or zero
+    bit either;                       // enable bit changed while outstanding
     bit learn;                        // no reference: the first delivery sets it
     bit measure;
     longint accepted;
@@ -256,10 +256,10 @@ module anatase_bcd_tb;
   int fabric_reset_high = 99;          // fabric edges since rst_fab_n rose
   bit exact_latency = 1'b0;           // every response at the hit latency
 
-  // FORMAT_ENABLE writes under traffic. From the start of a write until it is in force, a request
-  // may see the old or the new enables, bit by bit (interface specification, Where requests
-  // meet), and so may any request that is outstanding across the write.
-  bit enable_moving = 1'b0;           // a write is under way, from enable_model to enable_next
+  // FORMAT_ENABLE writes under traffic
+  // A request accepted or outstanding while a write is under way may see the old or the new value
+  // of each bit (interface specification, Where requests meet).
+  bit enable_moving = 1'b0;           // write from enable_model to enable_next under way
   logic [2:0] enable_next = 3'b111;
   longint enable_address_cycle = -1;  // texture cycle of the last FORMAT_ENABLE write's address phase
 
@@ -278,9 +278,9 @@ module anatase_bcd_tb;
   longint measure_last [PORTS] = '{-1, -1, -1, -1};
   int measure_accepted [PORTS] = '{0, 0, 0, 0};
   int fill_ties = 0;
-  int either_decoded = 0;             // responses that could be zero or decoded, by what they were
+  int either_decoded = 0;             // responses across an enable change
   int either_zero = 0;
-  int either_unknown = 0;             // such responses whose decoded texels are zero: hit or not unknown
+  int either_unknown = 0;             // of those, all-zero decoded texels (hit unknown)
   int learned_checks = 0;
   int crossed_fills = 0;
   longint miss_time [2][$];
@@ -376,7 +376,6 @@ module anatase_bcd_tb;
     stimulus[port].push_back(request);
   endfunction
 
-  // A request whose texels are given by value, for a block that is given by value as well.
   function automatic void send_given(int port, logic [33:0] address, logic [1:0] format, logic [15:0] position,
                                      logic [255:0] texels, int gap = 0);
     request_t request;
@@ -435,7 +434,7 @@ module anatase_bcd_tb;
           latency = int'(cycle - head.accepted) - 1;
           delivered_count[p]++;
 
-          // Either value of a changing enable bit: zero texels, or the decoded ones as a hit.
+          // response across an enable change
           unknown = head.either && !head.learn && head.decoded == '0;
           if (head.either) begin
             if (unknown) begin
@@ -679,7 +678,7 @@ module anatase_bcd_tb;
     end
   end
 
-  // The texture cycle in which a FORMAT_ENABLE write's address phase is taken.
+  // FORMAT_ENABLE address phase
   always @(posedge clk_fab) begin
     if (ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_hwrite && ahb_haddr == REG_FORMAT_ENABLE) begin
       enable_address_cycle = cycle;
@@ -786,10 +785,8 @@ module anatase_bcd_tb;
     enable_model = value;
   endtask
 
-  // A FORMAT_ENABLE write under traffic. Requests outstanding when it starts, and those accepted
-  // until it is in force, may see either value of each bit that changes. A request accepted in a
-  // clk_tex cycle that begins after the clk_fab edge that completes the write sees the new value,
-  // so the model takes it a tenth of a period after the first clk_tex edge that follows.
+  // The model takes the new value a tenth of a period after the first clk_tex edge behind the
+  // write, because a request accepted from the next cycle on must see it.
   task automatic enable_write(logic [2:0] value);
     enable_next = value;
     enable_moving = 1'b1;
@@ -1921,12 +1918,9 @@ module anatase_bcd_tb;
   endtask
 
   // BC6H SIGNED -1
-  // finish_unquantize of the BC6H Format, Direct3D 11 documentation (section Unquantization of
-  // Color Endpoints) scales a signed component's magnitude first and sets the sign only if the
-  // scaled value is still negative, so an interpolated -1 gives +0 (0x0000), not 0x8000. In this
-  // block R and G interpolate to -1 at positions 0, 1, 5 and 6, where B gives 0xBA20. The block
-  // and its texels are typed in here, apart from the vector files. With every format enabled,
-  // port 0 asks for them in slice 0 alone first, and then in the other seven slices.
+  // R and G interpolate to -1 at positions 0, 1, 5 and 6 and must read +0, not 0x8000, because
+  // finish_unquantize sets the sign only on a nonzero scaled magnitude (BC6H Format, Direct3D 11
+  // documentation, section Unquantization of Color Endpoints).
   localparam logic [127:0] MINUS_ONE_BLOCK = 128'h90f8096f443899161fffffffffffffef;
   localparam logic [63:0] MINUS_ONE_TEXEL = 64'h3c00ba2000000000;
 
@@ -3018,8 +3012,7 @@ module anatase_bcd_tb;
   endtask
 
   // FORMAT CHANGES UNDER REPLAYS
-  // Waits until every port has drained, and fails at once when a port with a request outstanding
-  // goes more than limit cycles without a delivery.
+  // drain with a bound on each port's gap
   task automatic wait_served(int limit, string what);
     while (traffic_busy()) begin
       @(posedge clk_tex);
@@ -3058,20 +3051,12 @@ module anatase_bcd_tb;
     end
   endfunction
 
-  // Edges count from port 1's first accept, at 1.0 GHz and 400 MHz with a memory latency D of
-  // 100 cycles and every format enabled. Port 1 asks in format 0 for four blocks of slice 1 (sets
-  // 1 to 4) at edges 0 to 3, and their misses take all four miss entries there. Port 0's request
-  // 0, format 1 for set 20, follows at edge 6 and finds the table busy, and its request 1, format
-  // 0 for set 21, at edge 7. FORMAT_ENABLE = 0x5 is written from about edge 27 and is in force
-  // long before the fills of about edge 110, so request 0 is replayed after its format was
-  // disabled. It was outstanding across the write and may come back decoded or zero, but format
-  // 0 stays enabled, so request 1 must be fetched and delivered with its decoded texels
-  // (interface specification, Responses and Where requests meet). FORMAT_ENABLE returns to 0x7
-  // at edge 462, and port 0's later requests, to slice 1 and to another slice, must be delivered
-  // too. Each block holds a vector of the format it is asked in, so every texel is checked.
-  // Bound: request 0 may wait as the late port of waiting_ports does, 276 + 2D cycles, and
-  // request 1 as long again once request 0 is served, so no port may go 2 (276 + 2D) = 952
-  // cycles without a delivery.
+  // Edges count from port 1's first accept. Port 1's four misses take every miss entry of slice 1
+  // at edges 0 to 3, and port 0's format 1 request waits in the queue from edge 6 with a format 0
+  // request behind it. Format 1 is disabled before the fills, yet the format 0 request must still
+  // be fetched and decoded (interface specification, Responses and Where requests meet).
+  // Each of port 0's two requests may wait as the late port of waiting_ports does, 276 + 2D cycles,
+  // so the bound on any gap is 2 (276 + 2D) = 952 cycles at D = 100.
   task automatic enable_replay();
     logic [33:0] streamed [4];
     logic [33:0] waiting [2];
@@ -3111,7 +3096,7 @@ module anatase_bcd_tb;
     end
     log_deliveries = 1'b1;
 
-    // PORT 1 TAKES THE ENTRIES, PORT 0 WAITS
+    // port 1 takes the entries, port 0 waits
     @(negedge clk_tex);
     for (int b = 0; b < loop_bound(4); b++) begin
       send(1, streamed[b], 0, 1'b0, FORMAT_BC6H_UF16);
@@ -3136,7 +3121,7 @@ module anatase_bcd_tb;
       end
     end
 
-    // FORMAT 1 DISABLED BEFORE THE FILLS
+    // format 1 disabled before the fills
     while (cycle < base + REPLAY_WRITE_EDGE) begin
       @(posedge clk_tex);
     end
@@ -3151,7 +3136,7 @@ module anatase_bcd_tb;
       @(posedge clk_tex);
     end
 
-    // FORMAT 1 BACK, LATER REQUESTS OF PORT 0
+    // format 1 back, later requests of port 0
     enable_write(3'b111);
     restored = cycle;
     send(0, waiting[1], 0, 1'b0, waiting_format[1]);
@@ -3188,20 +3173,11 @@ module anatase_bcd_tb;
   endtask
 
   // RANDOM FORMAT CHANGES
-  // The active ports ask for blocks of two slices, one in each pair: new blocks that miss, blocks
-  // that any port asked for before, which hit or merge, and now and then format 3. A block is
-  // asked for in its own format, at positions whose texels are not all zero. The requests come
-  // in bursts, each drained before the next, so the slices fall idle now and then. Throughout,
-  // FORMAT_ENABLE is rewritten with a random value 20 to 60 cycles after each write is in force.
-  // Each request must be delivered once, in its port's order, with its decoded texels if its
-  // format's enable bit held 1 while it was outstanding, with zero texels if it held 0, and with
-  // either where the bit changed (interface specification, Responses and Where requests meet).
-  // Bound, with D the longest memory latency: a request waits at most as the late port of
-  // waiting_ports does, 276 + 2D cycles, where no fill waits for a victim. Here each of the four
-  // fills ahead of it and its own may find both ways of its set locked and wait out a lock
-  // (5 x 64), and a queue head whose port has stopped on the other slice is dropped only after
-  // a 64-cycle window (64): 276 + 2D + 6 x 64 = 780 cycles at D = 60. A request may wait behind
-  // the 15 others of its port, so the latency bound is 16 times that.
+  // The bound on a gap starts from the late port of waiting_ports, 276 + 2D cycles with D the
+  // longest memory latency. The four fills ahead of a request and its own may each wait out a
+  // 64-cycle lock, and a head whose port has stopped on the other slice is dropped only after
+  // the 64-cycle window, which gives 276 + 2D + 6 x 64 = 780 cycles at D = 60. A request can
+  // queue behind the 15 others of its port, so its latency bound is 16 times that.
   bit churn_on = 1'b0;
   bit churn_running = 1'b0;
   int churn_writes = 0;
@@ -3269,7 +3245,7 @@ module anatase_bcd_tb;
       churn_enables();
     join_none
 
-    // Each burst drains before the next, so the slices fall idle between bursts.
+    // bursts, each drained before the next
     for (int b = 0; b < bursts; b++) begin
       for (int k = 0; k < count; k++) begin
         foreach (ports[i]) begin
@@ -3318,9 +3294,17 @@ module anatase_bcd_tb;
     end
   endtask
 
-  task automatic test_enable_replay();
+  task automatic test_format_changes();
     int all [$] = '{0, 1, 2, 3};
     int alone [$];
+
+    // Wait out the locks left by test_formats, because enable_replay needs every miss entry of
+    // slice 1 free at its first edge. The check on repeated misses, which test_formats turns off,
+    // is turned back on.
+    wait_quiet();
+    repeat (LOCK_LIFETIME) @(posedge clk_tex);
+    unique_misses = 1'b1;
+
     enable_replay();
     for (int r = 0; r < loop_bound(3); r++) begin
       enable_churn(all, 20, 6);
@@ -3416,6 +3400,7 @@ module anatase_bcd_tb;
       "formats": begin
         signed_minus_one();
         test_formats();
+        test_format_changes();
       end
       "all_locked": begin
         test_all_locked();
@@ -3425,7 +3410,6 @@ module anatase_bcd_tb;
         test_sole_waiter();
         test_dropped_head();
       end
-      "enable_replay": test_enable_replay();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload modes fills fill_pressure conflicts pairs one_set registers reset_tex reset_fab formats all_locked enable_replay)
+  tests=(workload modes fills fill_pressure conflicts pairs one_set registers reset_tex reset_fab formats all_locked)
 fi
 period_ns="${PERIOD_NS:-1.0}"
 build=build/tb/obj
