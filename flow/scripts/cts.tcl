@@ -592,14 +592,24 @@ if {$level eq "bcd_slice"} {
   set trials 4
   set fed {}
   set count 0
+
+  # The tag SRAMs are clocked 60 ps ahead of the registers. Their outputs feed the tag compare, the
+  # hit and the miss table's install count in one cycle (-30.7 ps at placement in R25 with the
+  # SRAMs' SS derate), while every path into them had over 380 ps of slack. The outputs' earliest
+  # arrival, 0.70 of 218 ps, stays far above any register's hold time.
+  set tag_lead 60.0
   foreach pin $macro_clock_pins {
     lassign [$pin getAvgXY] found pin_x pin_y
+    set target $register_mean
+    if {[[[$pin getInst] getMaster] getName] eq "fakeram7_64x28"} {
+      set target [expr {$register_mean - $tag_lead}]
+    }
     set ranked {}
     foreach tap $taps {
       lassign $tap net arrival x y
       set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $microns}]
       set estimate [expr {$arrival + $buffer_delay + $wire_delay * $distance}]
-      lappend ranked [list [expr {abs($estimate - $register_mean) + $distance_weight * $distance}] $net]
+      lappend ranked [list [expr {abs($estimate - $target) + $distance_weight * $distance}] $net]
     }
     set candidates {}
     foreach entry [lsort -real -index 0 $ranked] {
@@ -622,7 +632,7 @@ if {$level eq "bcd_slice"} {
       }
       $input connect $net
       update_arrivals
-      set error [expr {[pin_arrival $pin] - $register_mean}]
+      set error [expr {[pin_arrival $pin] - $target}]
       if {![llength $best] || abs($error) < abs([lindex $best 0])} {
         set best [list $error $net]
       }
@@ -631,8 +641,8 @@ if {$level eq "bcd_slice"} {
     $input disconnect
     $input connect $net
     dict incr fed $net
-    puts [format "%s/%s from %s: %+.1f ps from the registers' mean of %.1f" \
-      [[$pin getInst] getName] [[$pin getMTerm] getName] [$net getName] $error $register_mean]
+    puts [format "%s/%s from %s: %+.1f ps from its target of %.1f (registers' mean %.1f)" \
+      [[$pin getInst] getName] [[$pin getMTerm] getName] [$net getName] $error $target $register_mean]
     incr count
   }
   update_arrivals
