@@ -104,11 +104,14 @@ dict for {group gates} $gate_groups {
   lappend gate_feeds [list $tap [list [list registers $registers]]]
 }
 
-# Tree buffers and dummy loads that fed the gates before are removed.
+# Tree buffers and dummy loads that fed the gates before are removed. Each pass collects first and
+# destroys after its scan, since the scan's list would otherwise hold destroyed loads (R25's tree
+# stage stopped on a failed assertion there).
 set removed 0
 set found 1
 while {$found} {
   set found 0
+  set doomed {}
   foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]] || [string match clkload* [$inst getName]]} {
       continue
@@ -126,6 +129,10 @@ while {$found} {
     if {[llength [lsearch -all -inline -not -glob [lmap load $loads {$load getName}] clkload*]]} {
       continue
     }
+    lappend doomed [list $inst $net $loads]
+  }
+  foreach entry $doomed {
+    lassign $entry inst net loads
     foreach load $loads {
       odb::dbInst_destroy $load
     }
