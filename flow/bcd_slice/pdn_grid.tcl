@@ -29,13 +29,16 @@ add_pdn_connect -grid core -layers {M5 M6}
 # macro on a third of its area, so their straps stand at 0.432 um, against 1.08 over the data
 # macros. Both take 0.12 um straps: on a 0.216 um strap the generated via fills the whole
 # crossing with M4, 0.096 um high, an even multiple of M4's minimum width, which the rules forbid
-# (M4.W.3, R23's sign-off); the 0.12 um strap's via holds two cuts on 0.024 um of M4.
+# (M4.W.3, R23's sign-off); the 0.12 um strap's via holds two cuts on 0.024 um of M4. The straps
+# are snapped to the M5 tracks. Off the tracks, a strap edge fell 7 nm from a track, and R25's
+# slice ECO put a signal wire there, 5 nm into a VDD strap over a tag macro, and kept it through
+# every later iteration and through a route of that net alone.
 define_pdn_grid -name tag_sram -voltage_domains CORE -macro -cells fakeram7_64x28 -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid tag_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 0.432 -offset 0.1
+add_pdn_stripe -grid tag_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 0.432 -offset 0.1 -snap_to_grid
 add_pdn_connect -grid tag_sram -layers {M4 M5}
 add_pdn_connect -grid tag_sram -layers {M5 M6}
 
 define_pdn_grid -name data_sram -voltage_domains CORE -macro -cells fakeram7_128x64 -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid data_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid data_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3 -snap_to_grid
 add_pdn_connect -grid data_sram -layers {M4 M5}
 add_pdn_connect -grid data_sram -layers {M5 M6}
