@@ -8,7 +8,7 @@ edge, texels leave on the east edge, the AHB-Lite slave sits on the north edge a
 on the south edge. The top routes signals on M2 to M7 and the slices on M2 to M6, and M8 and M9
 carry only power.
 
-Every measured figure names the run record it comes from (R01 to R22 in the run table), and each
+Every measured figure names the run record it comes from (R01 to R25 in the run table), and each
 figure is given once, in the table of its section.
 
 Hand-off files
@@ -365,15 +365,14 @@ port budgets count from.
      - value
      - run
    * - slice, mean ``clk_tex`` arrival at its registers (``.latency``), SS / TT / FF
-     - 298.9 / 226.1 / 185.0 ps
-     - R22
+     - 287.0 / 214.4 / 173.6 ps
+     - R25
    * - slice Liberty, min and max clock tree path (rise), SS / TT / FF
-     - 259.4 and 397.7 / 198.8 and 311.1 / 161.0 and 263.6 ps
-     - R22 views
+     - 221.3 and 374.6 / 166.2 and 288.5 / 134.8 and 240.5 ps
+     - R25 views
    * - slice, port registers from the mean arrival (limit 50 ps), SS / TT / FF
-     - 23.6 ps in sign-off; 23.6 / 20.4 ps at SS / FF in the target check (R16: 85.8 / 65.1 /
-       53.4 ps at SS / TT / FF, the response registers behind a late data gate)
-     - R21, R22
+     - 22.2 / 19.6 / 18.7 ps in sign-off
+     - R25
    * - top, trunk target of the tree stage at SS
      - 752.3 ps
      - R13
@@ -524,19 +523,19 @@ and 1.5% for the top. Both levels meet their shares in sign-off.
      - 1.5 mW
      - sign-off limits of the slice
    * - slice power
-     - 84.2 mW
-     - R21, R22
+     - 84.3 mW
+     - R25
    * - top power with the eight slices
      - 706.5 mW, 673.4 mW of it in the slices
      - R23
    * - slice drop, VDD / VSS (limit 0.5%)
-     - 0.33% (2.06 mV) / 0.33% (2.05 mV), at the tag macros' supply pins
-     - R22
+     - 0.48% (3.05 mV) / 0.39% (2.48 mV), at the tag macros
+     - R25
    * - top drop, VDD / VSS (limit 1.5%)
      - 0.71% (4.44 mV) / 0.69% (4.35 mV), at clock delay buffers at (184, 164)
      - R23
    * - sum of both levels, VDD / VSS (limit 2%)
-     - 1.04% / 1.02%
+     - 1.04% / 1.02% (R22's slice with R23's top; not taken on R25's slice)
      - R22 and R23
 
 Scan
@@ -667,26 +666,25 @@ flat timing checks. Clock skew and IR drop figures are in their tables above.
      - met, hold +4.2 ps at FF inside a slice
      - R23
    * - slice setup at SS / hold at FF
-     - +11.2 ps / +3.1 ps, met
-     - R21, R22
-   * - slice port registers from the mean arrival (limit 50 ps)
-     - 23.6 ps, met (R16: 85.8 ps at SS, the 192 response registers behind the data gate)
-     - R21, R22
-   * - slice port registers from the mean, with the waiting queue (limit 50 ps)
-     - 30.6 ps at SS, 29.6 ps at TT, 29.2 ps at FF, met (third build, with the tree stage's gated
-       trees set against the ungated tree)
-     - R24
-   * - slice setup at SS / hold at FF, with the waiting queue
-     - +4.7 ps in ``signoff run`` / +10.7 ps after the finish stage, met; IR drop 0.48% VDD and
-       0.40% VSS
-     - R24
+     - +10.4 ps / +9.0 ps in ``signoff run``, met, with the SRAM derate from the kit's corner
+       spread
+     - R25
+   * - slice port registers from the mean (limit 50 ps)
+     - 22.2 ps at SS, 19.6 ps at TT, 18.7 ps at FF, met
+     - R25
+   * - slice IR drop (limit 0.5%)
+     - 0.48% VDD, 0.39% VSS, at the tag SRAMs, met
+     - R25
+   * - top setup at SS after the tree stage, with the SRAM derate from the kit's corner spread
+     - -320.7 ps on the fill router's route to a slice's ``fill_valid``, whose setup arc reads 347
+       to 452 ps with the pin's slew (not yet routed)
+     - R25
 
 - The ECO at both levels routes every net again, since a route of the changed nets alone walked
   the whole die and stopped on pins without access points (R22). At the top that route gave back
   27.6 ps of setup (R23).
-- The slice signed off on its own before the waiting queue (R21, and again on the rebuild of
-  R22), and the top's ``levels`` check passed on that run (R23). With the queue, its third build
-  (R24) passes every check, and its recorded verdict reads FAIL only on a stale pending row.
+- The slice signs off on its own on this RTL (R25). The top's ``levels`` check passed on the
+  slice of R22 (R23) and has not run on R25's slice.
 - The miss table's waiting queue hands freed entries to the waiting ports in the order in
   which they found the table busy (interface specification, table Where requests meet). Before
   R24 the port whose lookup arrived first took each entry that freed, and under a steady stream

@@ -1,10 +1,10 @@
 Runs
 ====
 
-One row per run that decided something. Timing is setup at SS with 5% derates (10% on the
-fakeram instances), ideal clocks and placement parasitics unless a row says otherwise. Area is the
-placed standard-cell and macro area of the level, as OpenROAD reports it (at the top, with the
-slices).
+One row per run that decided something. Timing is setup at SS with 5% derates (on the fakeram
+instances 10% up to R24, and from R25 the kit's corner spread: 1.50 late, 0.70 early), ideal
+clocks and placement parasitics unless a row says otherwise. Area is the placed standard-cell and
+macro area of the level, as OpenROAD reports it (at the top, with the slices).
 
 .. list-table::
    :header-rows: 1
@@ -299,3 +299,13 @@ slices).
      - not routed
      - 209,855 die
      - RTL of 52ec967 / flow of fbfa4db
+   * - `R25 <r25_signed_minus_one_replays_and_derate.rst>`_
+     - ``bcd_slice``
+     - third build to GDS and ``signoff run --record``: SIGNOFF PASS, 28 checks; SRAM derate from the kit's spread, tag SRAMs clocked 60 ps early, macro straps on the M5 tracks
+     - +10.4 in ``signoff run``
+     - 0
+     - +9.0 at FF in ``signoff run``
+     - 0
+     - 0 (router), drc passes
+     - 16,507 die; cell area 4,774.4
+     - RTL of cff11a9 / flow of 59e4f7a

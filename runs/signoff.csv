@@ -16,15 +16,15 @@ anatase_bcd,timed_endpoints,40310
 anatase_bcd,wire_length_um,1.28414e+06
 bcd_slice,bench_hit_latency_cycles,8
 bcd_slice,bench_hit_requests_per_port_cycle,1
-bcd_slice,cell_area_um2,4736.42
+bcd_slice,cell_area_um2,4774.43
 bcd_slice,core_area_um2,15954.1
 bcd_slice,die_area_um2,16507.3
 bcd_slice,excepted_endpoints,0
 bcd_slice,exceptions,2
-bcd_slice,hold_slack_ns,0.010674
+bcd_slice,hold_slack_ns,0.00901
 bcd_slice,period_ns,1
-bcd_slice,power_mw,84.3302
-bcd_slice,setup_slack_ns,0.004748
-bcd_slice,synth_cells,27805
-bcd_slice,timed_endpoints,19528
-bcd_slice,wire_length_um,328323
+bcd_slice,power_mw,84.3031
+bcd_slice,setup_slack_ns,0.010364
+bcd_slice,synth_cells,27968
+bcd_slice,timed_endpoints,19530
+bcd_slice,wire_length_um,335497
