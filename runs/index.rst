@@ -309,3 +309,13 @@ macro area of the level, as OpenROAD reports it (at the top, with the slices).
      - 0 (router), drc passes
      - 16,507 die; cell area 4,774.4
      - RTL of cff11a9 / flow of 59e4f7a
+   * - `R25 <r25_signed_minus_one_replays_and_derate.rst>`_
+     - ``anatase_bcd``
+     - placed again, tree stage and global route on the signed-off slice's views; the global route stage stopped in its design repair (GRT-0183)
+     - -320.7 after the tree stage's repair; -207.4 at global route before its repairs
+     - -3,399.6 after the tree stage
+     - +6.9 at SS and +6.4 at FF after the tree stage; -2.6 at SS at global route
+     - 0
+     - not routed
+     - 209,855 die
+     - RTL of cff11a9 / flow of c5d9ef9

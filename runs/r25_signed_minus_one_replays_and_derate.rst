@@ -183,7 +183,18 @@ drives 41 fF, and the pin's slew of 413 ps turns the slice's setup arc into 452 
 
 The slice's own worst setup path also starts at ``fill_valid`` (+10.4 ps into a fill buffer
 slot), so the slice uses its whole 750 ps there and the top has to meet its 250 ps.
-The global route was running when this record was written.
+The global route itself ended with no overflow (1,381,626 um, 12 minutes) and read -207.4 ps of
+SS setup, with hold -2.6 ps at SS and +0.1 ps at FF, before its repairs. The stage then stopped
+in its first design repair, inside the router's incremental route of a net the repair had made::
+
+    [ERROR GRT-0183] Net net8533: heap underflow during 3D maze routing.
+    Error: global_route.tcl, 120 GRT-0183
+
+The stage calls ``repair_design`` before it opens the incremental route. A trial from the same
+tree database outside ``build/``, with ``global_route -start_incremental`` ahead of the repair,
+stopped on the same net with the same error 20 minutes into the repair, so the order is not the
+cause. The net and the repair's move on it have not been looked into. Any change to the stage's
+script also rebuilds the signed-off slice from its global route, since both levels read it.
 
 Hand-off
 --------

@@ -8,8 +8,8 @@ returns on the matching fill port, and the slice decodes it bit-exactly into its
 AHB-Lite slave on the 400 MHz fabric clock holds the format enables, an invalidate command and the
 hit, miss and conflict counters. The slice `bcd_slice` is signed off on this RTL (R25,
 SIGNOFF PASS). The top `anatase_bcd` is not: its last sign-off is R23's, on the RTL before the
-waiting queue and the fixes of R25, and R25's top run on the signed-off slice had passed its tree stage
-when this commit was made. See Targets and results.
+waiting queue and the fixes of R25, and R25's top run on the signed-off slice stopped in its global route
+stage, on a router error in the design repair (GRT-0183). See Targets and results.
 
 The cache slice `bcd_slice` (12 fakeram7_128x64 and 2 fakeram7_64x28, three interpolator lanes)
 is a hardened partition placed eight times under the top `anatase_bcd`.
@@ -30,8 +30,8 @@ The slice's `signoff run --record` (R25) gives SIGNOFF PASS with 28 checks on th
 last `signoff run` is R23's (SIGNOFF OPEN, 24 checks pass, every miss in `signoff/pending`), on
 the RTL before the waiting queue and with the 10% SRAM derate, so its figures below are marked
 R23.R25's top tree stage, on the signed-off slice's views, misses setup at SS by
-320.7 ps on the fill router's routes to the slices' `fill_valid` (hold met), before any routing
-(R25 record).
+320.7 ps on the fill router's routes to the slices' `fill_valid` (hold met), and the global
+route stage stopped on a router error in its design repair (R25 record).
 
 Bench figures are from the testbench at this commit (`tests/run_bench.sh`, twelve runs).
 
@@ -82,7 +82,8 @@ Open, in `signoff/pending`:
   vias over its tag SRAMs. R24 and R25 change the cause of each (the queue, the tag straps, the
   split trunk and its spacing rule, the ECO's slew margin), and the top has not been signed off
   since. With the SRAM derate of R25 the top's tree stage misses setup by 320.7 ps on the fill
-  router's route to a slice's `fill_valid` (R25 record).
+  router's route to a slice's `fill_valid`, and the global route stage stops on GRT-0183 in its
+  design repair (R25 record).
 - the target check's fill and texel registers' skew on R23's routed top, and flat timing's -7.4 ps
   of setup at SS on R23, the endpoint that sign-off also fails.
 - the model run of two slices with three requests a port, stopped unfinished (277 million states).
