@@ -466,8 +466,12 @@ flips in every cycle in which both heads name one slice, whether or not a fill i
 so that ``fillM_ready`` never depends on either ``fillM_valid``.
 
 An accepted fill is loaded into its port's west fill register, which drives a broadcast bus
-to the pair A slices, and a relay register drives a second bus to pair B. Each slice takes
-the bus whose slice number matches, with the entry number.
+to the pair A slices, and a relay register drives a second bus to pair B. Beside them, each
+slice has a match flop for each port, set when that port accepts a fill for the slice, and a
+relay copy for pair B. A slice's ``fill_valid`` is the OR of its two match flops, and its
+match flop for port 1 selects the bus it takes, with the entry number. So ``fill_valid``
+leaves a flop through one gate and can be placed at the slice's pins, within the 250 ps that
+the slice ports leave the top (Slice ports).
 
 The memory side of these ports is in the texture reset domain. When ``rst_tex_n`` asserts
 it drops every outstanding miss and never returns a fill for a miss accepted before that

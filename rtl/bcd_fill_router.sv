@@ -74,41 +74,45 @@ module bcd_fill_router (
   end
 
   // FILL REGISTERS AT THE WEST EDGE
-  logic [1:0]        west_valid;
-  logic [1:0][2:0]   west_slice;
+  // Each slice has a match flop a port, set when that port accepts a fill for the slice, so that
+  // a slice's fill_valid and its bus select leave a flop through one gate and can stand at the
+  // slice's pins, within the 250 ps that the slice ports leave to the top.
+  logic [7:0][1:0]   match_next;
+  logic [7:0][1:0]   west_match;
   logic [1:0][1:0]   west_entry;
   logic [1:0][127:0] west_data;
 
+  for (genvar s = 0; s < 8; s++) begin : g_match
+    assign match_next[s] = {accept[1] && (order_slice[1] == 3'(s)), accept[0] && (order_slice[0] == 3'(s))};
+  end
+
   always_ff @(posedge clk_tex) begin
     if (!rst_n) begin
-      west_valid <= '0;
+      west_match <= '0;
     end else begin
-      west_valid <= accept;
+      west_match <= match_next;
     end
   end
 
   always_ff @(posedge clk_tex) begin
-    west_slice <= order_slice;
     west_entry <= order_entry;
     west_data <= fill_data;
   end
 
   // RELAY FOR PAIR B
-  logic [1:0]        relay_valid;
-  logic [1:0][2:0]   relay_slice;
+  logic [7:0][1:0]   relay_match;
   logic [1:0][1:0]   relay_entry;
   logic [1:0][127:0] relay_data;
 
   always_ff @(posedge clk_tex) begin
     if (!rst_n) begin
-      relay_valid <= '0;
+      relay_match <= '0;
     end else begin
-      relay_valid <= west_valid;
+      relay_match <= west_match;
     end
   end
 
   always_ff @(posedge clk_tex) begin
-    relay_slice <= west_slice;
     relay_entry <= west_entry;
     relay_data <= west_data;
   end
@@ -116,34 +120,29 @@ module bcd_fill_router (
   // DELIVERY
   // Columns 0 and 1 take the west registers, columns 2 and 3 the relay.
   for (genvar s = 0; s < 8; s++) begin : g_deliver
-    logic [1:0]   bus_match;
-    logic [1:0]   bus_valid;
+    logic [1:0]   bus_hit;
     logic [1:0]   bus_entry_0;
     logic [1:0]   bus_entry_1;
     logic [127:0] bus_data_0;
     logic [127:0] bus_data_1;
 
     if (s % 4 < 2) begin : g_west_bus
-      assign bus_valid = west_valid;
-      assign bus_match[0] = west_slice[0] == 3'(s);
-      assign bus_match[1] = west_slice[1] == 3'(s);
+      assign bus_hit = west_match[s];
       assign bus_entry_0 = west_entry[0];
       assign bus_entry_1 = west_entry[1];
       assign bus_data_0 = west_data[0];
       assign bus_data_1 = west_data[1];
     end else begin : g_relay_bus
-      assign bus_valid = relay_valid;
-      assign bus_match[0] = relay_slice[0] == 3'(s);
-      assign bus_match[1] = relay_slice[1] == 3'(s);
+      assign bus_hit = relay_match[s];
       assign bus_entry_0 = relay_entry[0];
       assign bus_entry_1 = relay_entry[1];
       assign bus_data_0 = relay_data[0];
       assign bus_data_1 = relay_data[1];
     end
 
-    assign slice_fill_valid[s] = |(bus_valid & bus_match);
-    assign slice_fill_entry[s] = (bus_valid[1] && bus_match[1]) ? bus_entry_1 : bus_entry_0;
-    assign slice_fill_data[s] = (bus_valid[1] && bus_match[1]) ? bus_data_1 : bus_data_0;
+    assign slice_fill_valid[s] = |bus_hit;
+    assign slice_fill_entry[s] = bus_hit[1] ? bus_entry_1 : bus_entry_0;
+    assign slice_fill_data[s] = bus_hit[1] ? bus_data_1 : bus_data_0;
   end
 
 endmodule

@@ -1,4 +1,55 @@
 # Sourced by flow/scripts/cts.tcl at the top in place of one tree for the whole die.
+# FILL MATCH REGISTERS AT THEIR SLICES
+# A slice's fill_valid leaves its two match flops through one gate and has the 250 ps that the
+# slice ports leave the top. Placement put the flops and the gate beside the fill buses'
+# multiplexers, 130 to 200 um from the pin, with repeaters towards it, and the tree stage read
+# -410 ps on the far slices (run R26). Each slice's flops and gate stand here beside its
+# fill_valid pin, on the spine side, and the repeaters are taken out. The bus selects that the
+# flops also drive have over 300 ps to spare and are buffered again below.
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "bcd_slice" && [regexp {(\d+)} [$inst getName] -> index]} {
+    dict set slices $index $inst
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_fill_router\.g_deliver\\?\[(\d)\\?\]\.bus_hit\\?\[(\d)\\?\]_reg$} [$inst getName] -> index port]} {
+    continue
+  }
+  set slice [dict get $slices $index]
+  lassign [[$slice findITerm fill_valid] getAvgXY] found pin_x pin_y
+  set side [expr {[$slice getOrient] eq "MX" ? 1 : -1}]
+  $inst setLocation [expr {$pin_x + int((1.0 + 1.5 * $port) * $microns)}] \
+    [expr {$pin_y + $side * int(2.5 * $microns)}]
+  incr moved
+}
+if {$moved != 16} {
+  error "fill match registers: $moved found, 16 expected"
+}
+
+# Repeaters between the gate and the pin, each with a single load
+set repeaters {}
+dict for {index slice} $slices {
+  lassign [[$slice findITerm fill_valid] getAvgXY] found pin_x pin_y
+  set side [expr {[$slice getOrient] eq "MX" ? 1 : -1}]
+  set driver [[[$slice findITerm fill_valid] getNet] getFirstOutput]
+  while {[string match BUF* [[[$driver getInst] getMaster] getName]] &&
+         [llength [[$driver getNet] getITerms]] == 2} {
+    lappend repeaters [[$driver getInst] getName]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  [$driver getInst] setLocation [expr {$pin_x - int(1.0 * $microns)}] \
+    [expr {$pin_y + $side * int(4.0 * $microns)}]
+}
+if {[llength $repeaters]} {
+  remove_buffers {*}[get_cells $repeaters]
+}
+puts "fill match registers moved to their slices' fill_valid pins: $moved, repeaters taken out: [llength $repeaters]"
+detailed_placement
+
 # FANOUT TREES
 # A slice's response port reaches about 200 merge gates in each east port through one match gate.
 # Buffered for slew at the resize stage, that net became a chain of BUFx5 stages that took 420 ps
