@@ -117,9 +117,21 @@ proc split_slow_clock_nets {limit} {
 # The top's long nets gained up to 21% of slew from the global route to the extraction (run R08),
 # so the top keeps a wider margin.
 set slew_margin [expr {$level eq "anatase_bcd" ? 35 : 20}]
-repair_design -slew_margin $slew_margin -cap_margin 20
-global_route -start_incremental
-set splits [split_slow_clock_nets 200.0]
+# At the top the repair runs on the placement estimate, inside the incremental route, after the
+# clock splits have read the global route's slews. On the global route's estimate the repair
+# routes each new net as it goes, and at the top the router stopped on a new repeater's net with
+# GRT-0183 (heap underflow in its 3D maze) in two placements (R25, R26). The legalizer now moves
+# the new cells before any of their nets is routed.
+if {$level eq "anatase_bcd"} {
+  global_route -start_incremental
+  set splits [split_slow_clock_nets 200.0]
+  estimate_parasitics -placement
+  repair_design -slew_margin $slew_margin -cap_margin 20
+} else {
+  repair_design -slew_margin $slew_margin -cap_margin 20
+  global_route -start_incremental
+  set splits [split_slow_clock_nets 200.0]
+}
 puts "clock nets split on the global route: $splits"
 global_connect
 detailed_placement
