@@ -306,6 +306,13 @@ enable. An east merge gate's 192 registers over 90 um took about 150 ps of tree 
 the balance put its clock pin that much before the registers, and its enable, which comes from the
 slices' responses 150 um west, missed the gate's setup check by 51.1 ps on the global route (R20).
 
+At the top, before anything else in the tree stage, each slice's two fill match flops and the
+gate that drives its ``fill_valid`` are moved beside that pin, on the spine side, and the
+repeaters between the gate and the pin are taken out. Placement put them beside the fill buses'
+multiplexers, whose select they also drive, 130 to 200 um from the pin, and the tree stage read
+-410 ps on the far slices' ``fill_valid``, against the 250 ps that the slice ports leave the top
+(R26). The selects are buffered again with the other large fanouts below.
+
 At the top, before the regions are cut, the slew buffers of every net with more than 100 sinks
 are taken out and the net is buffered again by gain (``repair_design -buffer_gain``). A slice's
 response port reaches about 200 merge gates in each east port through one match gate, and
@@ -338,6 +345,13 @@ placement estimate clears it, while a repair that starts with marked nets stops 
 (inconsistent parasitics state), as both top trials of R21 did. The balance therefore ends with
 the placement estimate and then the global route's. With that, the setup repair on the global
 route's estimate took the top from -113.2 to -8.8 ps (R22).
+At the top the first design repair on the global route runs on the placement estimate, inside
+the incremental route and after the clock splits have read the global route's slews. On the
+global route's own estimate the repair routes each new net as it makes it, before legalization,
+and the router stopped with GRT-0183 (heap underflow in its 3D maze) on a wire repeater that the
+repair had put in the band above slice 0, on an input whose loads lie below the slice, which the
+top crosses with no signal (R25, and again in R26). The slice's repair stays on the global route's
+estimate.
 A chain buffer that the balance takes out is bypassed and left without a load. In R10 the stage
 crashed three times in the router's next legalization after a repair made outside an incremental
 route, and ran on with the repair inside one. The hold repair on the global route's own estimate

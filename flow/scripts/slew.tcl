@@ -139,7 +139,12 @@ proc repeat_detoured_nets {limit_ps margin_percent} {
       continue
     }
     lassign $point x y length
+    # A net that got a repeater in an earlier stage can be slow again here, with its id in use.
     set name slew_repeater_[$net getId]
+    set copy 1
+    while {[$block findInst $name] ne "NULL"} {
+      set name slew_repeater_[$net getId]_[incr copy]
+    }
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
