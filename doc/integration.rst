@@ -8,7 +8,7 @@ edge, texels leave on the east edge, the AHB-Lite slave sits on the north edge a
 on the south edge. The top routes signals on M2 to M7 and the slices on M2 to M6, and M8 and M9
 carry only power.
 
-Every measured figure names the run record it comes from (R01 to R25 in the run table), and each
+Every measured figure names the run record it comes from (R01 to R26 in the run table), and each
 figure is given once, in the table of its section.
 
 Hand-off files
@@ -675,10 +675,12 @@ flat timing checks. Clock skew and IR drop figures are in their tables above.
    * - slice IR drop (limit 0.5%)
      - 0.48% VDD, 0.39% VSS, at the tag SRAMs, met
      - R25
-   * - top setup at SS after the tree stage, with the SRAM derate from the kit's corner spread
-     - -320.7 ps on the fill router's route to a slice's ``fill_valid``, whose setup arc reads 347
-       to 452 ps with the pin's slew (not yet routed)
-     - R25
+   * - top setup and hold on the routed extraction, with the SRAM derate from the kit's corner
+       spread
+     - setup -88.4 ps at SS (a slice's response port into an east merge gate's enable), hold
+       -17.4 ps at SS and -13.7 ps at FF; -47.2 / +18.6 / +15.0 ps after the ECO's repair, before
+       its route (not yet finished or signed off)
+     - R26
 
 - The ECO at both levels routes every net again, since a route of the changed nets alone walked
   the whole die and stopped on pins without access points (R22). At the top that route gave back
