@@ -159,7 +159,7 @@ Open
   (869.5 against 758 to 773 ps), and get no reconvergence credit, so the 5% derates take about
   80 ps of each.
 - The global route and ECO stages read ``flow/scripts/slew.tcl``, which c7deb63 changed after
-  the top's global route and detailed route had run. The top's global route stage run again on
-  c7deb63 wrote a byte-identical database, so its detailed route stands. The slice's ECO stage
-  was not run again on c7deb63; the name change applies only where a repeater's name is taken,
-  which the slice's signed-off ECO never met.
+  the top's global route and detailed route had run. The global route stage of each level run
+  again on c7deb63 wrote a byte-identical database, so the top's detailed route stands. The
+  slice's ECO stage was not run again on c7deb63; the name change applies only where a
+  repeater's name is taken, which the slice's signed-off ECO never met.
