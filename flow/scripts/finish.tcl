@@ -5,6 +5,15 @@ set ::clock_tree_built 1
 read_db $out_dir/eco.odb
 set_wires
 
+# WIRE PATCH
+# A net that the ECO's route left against a rule is routed again on its own, by hand and outside
+# the build (flow/scripts/route_one_net.sh), and make's WIRE_PATCH_<level> names the fragment with
+# its new wiring. The flavour choice below still reads the unpatched database and its extraction.
+if {[info exists ::env(WIRE_PATCH)] && $::env(WIRE_PATCH) ne ""} {
+  source [file join [file dirname [info script]] wire_patch.tcl]
+  apply_wire_patch $::env(WIRE_PATCH)
+}
+
 # SETUP BY THRESHOLD FLAVOUR
 # The ECO routes every net again, and at the top that took SS setup from the repaired +13.5 ps to
 # -14.1 ps on the far slices' miss addresses (R23). Cells on the failing paths take the faster
