@@ -383,12 +383,11 @@ port budgets count from.
      - 824.8 ps (R11 not recorded)
      - R10
    * - top, port registers from the mean arrival (limit 50 ps), SS / TT / FF
-     - 52.7 / 52.5 / 59.0 ps in sign-off, the fill router's registers early at SS and the texel
-       registers late at TT and FF (R11: met; R10: 66.5 ps at SS)
-     - R23
+     - 25.8 / 26.5 / 25.1 ps in sign-off, met (R23: 52.7 / 52.5 / 59.0 ps)
+     - R26
    * - top, port registers in the target check, SS / FF
-     - request 28.3 / 29.4 ps, fill 52.7 / 51.8 ps, miss 49.1 / 48.5 ps, texel 47.6 / 59.0 ps
-     - R23
+     - request 14.8 / 14.1 ps, fill 13.4 / 13.9 ps, miss 13.3 / 13.5 ps, texel 25.8 / 25.1 ps
+     - R26
    * - top insertion at TT and FF, ``clk_fab`` insertion
      - not recorded since the region trees of R10
      -
@@ -526,17 +525,17 @@ and 1.5% for the top. Both levels meet their shares in sign-off.
      - 84.3 mW
      - R25
    * - top power with the eight slices
-     - 706.5 mW, 673.4 mW of it in the slices
-     - R23
+     - 706.9 mW on the workload run at SS
+     - R26
    * - slice drop, VDD / VSS (limit 0.5%)
      - 0.48% (3.05 mV) / 0.39% (2.48 mV), at the tag macros
      - R25
    * - top drop, VDD / VSS (limit 1.5%)
-     - 0.71% (4.44 mV) / 0.69% (4.35 mV), at clock delay buffers at (184, 164)
-     - R23
+     - 0.60% (3.77 mV) / 0.59% (3.74 mV), at a clock stop buffer at (472, 164)
+     - R26
    * - sum of both levels, VDD / VSS (limit 2%)
-     - 1.04% / 1.02% (R22's slice with R23's top; not taken on R25's slice)
-     - R22 and R23
+     - 1.08% in the target check (R25's slice with R26's top)
+     - R25 and R26
 
 Scan
 ----
@@ -640,31 +639,30 @@ flat timing checks. Clock skew and IR drop figures are in their tables above.
      - figure
      - run
    * - top setup at SS
-     - -8.6 ps, one endpoint, a slice's response valid into an east merge gate's enable, after
-       the finish stage's flavour swap (-14.1 ps, 31 endpoints on the far slices' miss addresses,
-       before it)
-     - R23
+     - -45.7 ps in ``signoff run``, 55 of 19,193 endpoints: a request's valid into west port 2's
+       issue register, the fill ports' valids into the fill router's match and credit flops, and
+       the far slices' response ports into the east merge registers, all behind input budgets
+       that count from a register clocked about 90 ps after them (derated) at SS
+     - R26
    * - top hold, both modes, SS / TT / FF
-     - met, +8.8 ps
-     - R23
+     - met, +9.7 ps at FF, +21.8 ps at SS
+     - R26
    * - top slew (limit 0.32 ns)
-     - 0.438 ns at FF, 12 to 14 pins on four nets that the ECO's design repair made
-     - R23
-   * - top drc, M4.W.3
-     - 40 markers in one sampled window, on the M4 enclosures of a slice's power vias over its
-       tag SRAM ``g_tag[0]``; every slice holds them
-     - R23
+     - met, worst 0.306 ns at SS
+     - R26
+   * - top drc, routing, lvs
+     - met in ``signoff run`` (routing after the wire patch of one net)
+     - R26
    * - top gate simulation
-     - ``fills`` with the second random seed: a port waits more than 2000 cycles for a miss
-       table entry
-     - R23
+     - met, 24 of 24 runs
+     - R26
    * - flat timing over both levels, functional mode
-     - setup -7.4 ps at SS on the top's worst endpoint (sign-off -8.6 ps), hold +4.2 ps at FF
-       inside a slice, with the budgets counted as sign-off counts them
-     - R23
+     - setup -45.7 ps at SS, as sign-off, hold +9.0 ps at FF inside a slice, with the budgets
+       counted as sign-off counts them
+     - R26
    * - flat timing, shift mode
-     - met, hold +4.2 ps at FF inside a slice
-     - R23
+     - met, hold +9.0 ps at FF inside a slice
+     - R26
    * - slice setup at SS / hold at FF
      - +10.4 ps / +9.0 ps in ``signoff run``, met, with the SRAM derate from the kit's corner
        spread
@@ -685,8 +683,8 @@ flat timing checks. Clock skew and IR drop figures are in their tables above.
 - The ECO at both levels routes every net again, since a route of the changed nets alone walked
   the whole die and stopped on pins without access points (R22). At the top that route gave back
   27.6 ps of setup (R23).
-- The slice signs off on its own on this RTL (R25). The top's ``levels`` check passed on the
-  slice of R22 (R23) and has not run on R25's slice.
+- The slice signs off on its own on this RTL (R25's layout, its sign-off run again in R26), and
+  the top's ``levels`` check passes on it (R26).
 - The miss table's waiting queue hands freed entries to the waiting ports in the order in
   which they found the table busy (interface specification, table Where requests meet). Before
   R24 the port whose lookup arrived first took each entry that freed, and under a steady stream

@@ -321,11 +321,11 @@ macro area of the level, as OpenROAD reports it (at the top, with the slices).
      - RTL of cff11a9 / flow of c5d9ef9
    * - `R26 <r26_fill_match_flops_and_design_repair.rst>`_
      - ``anatase_bcd``
-     - synthesis to the ECO's repair on R25's signed-off slice views; fill match flops at the slices' pins, first design repair of the global route on the placement estimate; detailed route with no violation; the ECO's route not ended
-     - -157.7 after the tree stage; -29.9 at global route; -88.4 routed and extracted; -47.2 after the ECO's repair
-     - -311.4 at global route; -1,060.3 routed and extracted
-     - -17.4 at SS and -13.7 at FF routed and extracted; +18.6 and +15.0 after the ECO's repair
+     - synthesis to GDS and sign-off on R25's signed-off slice views; fill match flops at the slices' pins, first design repair of the global route on the placement estimate; detailed route with no violation; the ECO's route left one M2 marker, mended by a wire patch; SIGNOFF OPEN (28 checks pass, setup open)
+     - -157.7 after the tree stage; -29.9 at global route; -88.4 routed and extracted; -47.2 after the ECO's repair; -45.7 in ``signoff run``
+     - -311.4 at global route; -1,060.3 routed and extracted; -691.9 in ``signoff run``
+     - -17.4 at SS and -13.7 at FF routed and extracted; +21.8 at SS and +9.7 at FF in ``signoff run``
      - 0
-     - 0 (router)
+     - 0 in ``signoff run`` (drc and routing)
      - 209,855 die
-     - RTL of 6adf616 / flow of c7deb63
+     - RTL of 6adf616 / flow of c7deb63, wire patch of 726060c

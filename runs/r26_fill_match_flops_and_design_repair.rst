@@ -147,19 +147,84 @@ ps), a texel output (-46.0 ps), the match flops of ``g_slice[4]`` and ``g_slice[
 -38.6 ps), the miss addresses (-42.8 ps), the west port requests and the credit flops (-19.3 and
 -16.7 ps).
 
+ECO route and finish
+--------------------
+
+The ECO's route of every net ended at its 12-iteration cap with one violation (27,416, 7,460,
+5,726, 85, ... 4, 1) after 7,501 s for the stage. Its database, extracted in the finish stage,
+reads -49.3 ps of SS setup (TNS -1,223.1 ps, 140 endpoints) with the budget register chosen on
+the extraction, as sign-off chooses it, and +26.0 ps of SS hold and +9.7 ps of FF hold. The ECO's
+own repair had read the port paths about 10 ps better: it read the SDC on the placement estimate,
+which put the budgets' reference register on ``g_west[3].u_west.g_row[13].row[13]_reg`` (671.6 ps
+at SS, derated) instead of ``g_west[0].u_west.held_addr[16]_reg`` (681.5 ps), and the same
+routed database read -39.4 ps that way. The finish stage's flavour swap changed 97 cells and took
+SS setup to -41.0 ps (TNS -480.3 ps, 57 endpoints).
+
+The one violation was an M2 spacing marker between ``net33276``, a wire repeater's net in the
+channel west of ``g_slice[5]``, and the slice abstract's full-area M2 obstruction, 13 nm at
+(172.218, 115.983) um. The slice's GDS has no metal within 0.3 um of that edge, and sign-off's drc
+passed it, but its routing check failed on it. The wire patch (726060c, ``doc/flow.rst``, Clock tree
+and routing) routed the net alone on its guides, with its jogs above the slice's north edge, in
+``flow/anatase_bcd/patches/r26_net33276.def``. The finish and GDS were run again with it::
+
+    make -o build/bcd_slice/final.odb WIRE_PATCH_anatase_bcd=flow/anatase_bcd/patches/r26_net33276.def gds-anatase_bcd
+
+The ``-o`` keeps the signed-off slice: its ECO and finish stages read scripts that changed after
+R25 only where no patch is given (``slew.tcl`` where a repeater's name is taken, ``finish.tcl``
+for the patch), and its final database, views and GDS are byte-identical to R25's.
+
+Sign-off
+--------
+
+The slice's ``signoff run --record`` on this RTL gave SIGNOFF PASS with 28 checks again (setup
++10.4 ps, hold +9.0 ps), since its record dated from before the fill router's change.
+
+The top's first ``signoff run`` on the unpatched finish read SIGNOFF FAIL: the routing check's
+M2 marker, the slice level's record as above, and pending rows under which nothing failed any
+more (slew, port skew, gate simulation ``fills`` and M4.W.3, all removed). On the patched finish:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, ``signoff run --record`` (R26)
+     - figure
+   * - verdict
+     - SIGNOFF OPEN, 28 checks pass, setup under its pending row
+   * - setup at SS (func)
+     - -45.7 ps, ``req2_valid`` to ``g_west[2].u_west.held_addr[15]_reg/D``; 55 of 19,193
+       endpoints, 0.692 ns in all; +52.6 ps at TT, +102.4 ps at FF
+   * - hold
+     - +9.7 ps at FF (a fill match flop into a slice's ``fill_valid``), +21.8 ps at SS
+   * - output setup at SS
+     - +5.4 ps (``scan_out[22]``)
+   * - slew, capacitance
+     - 0 pins over; worst 306.2 ps at SS against 320 (``clkgate_copy_3/SE``)
+   * - ``clk_tex`` port register skew
+     - 25.8 / 26.5 / 25.1 ps at SS / TT / FF (at most 50; R23: 52.7 / 52.5 / 59.0)
+   * - static IR drop
+     - 0.60% VDD, 0.59% VSS (at most 1.5%)
+   * - drc, lvs, routing, gate simulation
+     - pass (drc 258 rules; gate simulation 24 of 24, ``fills`` seed 2 included)
+   * - power
+     - 706.9 mW on the workload run at SS
+
+The own checks on these databases: scan shift 72 of 72 chains at the top and 8 of 8 in the slice;
+target checks pass at both levels (request, fill, miss and texel registers 13.3 to 25.8 ps from
+the mean; IR sum 1.08%); flat timing reads -45.7 ps of SS setup (TNS -691.9 ps), as sign-off, and
+meets hold (+9.0 ps at FF inside a slice) and shift; ``make handoff`` passes and packs 22 files.
+
+The misses are input paths whose budgets count from the register at the mean clock arrival: the
+tree clocks it about 90 ps (derated, with no reconvergence credit) after the capture flops at SS.
+``req2_valid`` runs 290 um from its pin to the issue register of west port 2 and then through the
+load enable of its 60 data flops (234 ps after the first gate); the others are ``fill*_valid``
+into the fill router's match and credit flops, and the far slices' response ports into the east
+merge registers (-34.0 ps at ``g_east[3].u_east.merged_data[78]``, behind a BUFx2 at 209 ps of
+slew).
+
 Open
 ----
 
-- The ECO's route of every net had not ended at this commit, so the top has no finish, GDS,
-  sign-off, flat timing, scan shift, target checks or hand-off from R26.
-- Setup at SS after the ECO's repair is -47.2 ps on 107 endpoints, before the route, which gave
-  back 27.6 ps in R23.
-- The input paths from ``fill*_valid`` and ``req*`` count their budgets from a reference
-  register that the tree clocked about 100 ps after the capture flops at SS on the tree stage
-  (869.5 against 758 to 773 ps), and get no reconvergence credit, so the 5% derates take about
-  80 ps of each.
-- The global route and ECO stages read ``flow/scripts/slew.tcl``, which c7deb63 changed after
-  the top's global route and detailed route had run. The global route stage of each level run
-  again on c7deb63 wrote a byte-identical database, so the top's detailed route stands. The
-  slice's ECO stage was not run again on c7deb63; the name change applies only where a
-  repeater's name is taken, which the slice's signed-off ECO never met.
+- Setup at SS, -45.7 ps on 55 endpoints (``signoff/pending``). The flow now reads the ECO's
+  constraints after its extraction and repairs the top's setup again after the global route's
+  slew repeaters, which took a trial global route on a changed west port from -38.5 to -56.4 ps;
+  neither is laid out yet.
