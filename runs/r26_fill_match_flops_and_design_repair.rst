@@ -225,6 +225,6 @@ Open
 ----
 
 - Setup at SS, -45.7 ps on 55 endpoints (``signoff/pending``). The flow now reads the ECO's
-  constraints after its extraction and repairs the top's setup again after the global route's
-  slew repeaters, which took a trial global route on a changed west port from -38.5 to -56.4 ps;
-  neither is laid out yet.
+  constraints after its extraction (not yet laid out). The global route's slew repeaters, all
+  BUFx4, also land on setup paths: a trial global route on a changed west port read -38.5 ps
+  before them and -56.4 ps after, and no setup repair follows them there.

@@ -8,12 +8,21 @@ set eco_start [clock seconds]
 # drops the router's minimum-area patches from the database that it reads.
 exec env EXTRACT_STAGE=detail_route openroad -no_init -threads 8 -exit \
   [file join [file dirname [info script]] extract.tcl] > $out_dir/eco_extract.log 2>@1
+# The constraints are read after the SPEF, as sign-off reads them: the port budgets count from the
+# register at the mean clock arrival, chosen as the SDC is read. Read on the placement estimate, that
+# register was one that the extraction clocks 10 ps earlier than the one chosen on it, so the repair
+# read every port path 10 ps better than sign-off (the top's R26 ECO: -39.4 ps against -49.3 ps
+# on the same routed database). The estimate stays in force for the nets that the repair makes.
 set ::clock_tree_built 1
-load_stage detail_route
+read_db $out_dir/detail_route.odb
+set_wires
+estimate_parasitics -placement
 set block [ord::get_db_block]
 foreach corner {ss ff} {
   read_spef -corner $corner $out_dir/detail_route.spef
 }
+read_constraints
+choose_cells
 report_corners "routed, extracted"
 
 # REPAIR

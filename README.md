@@ -81,8 +81,8 @@ Open, in `signoff/pending`:
 - top setup at SS, -45.7 ps on 55 endpoints in R26's `signoff run` (and in flat timing): input
   paths from `req2_valid`, `fill*_valid` and the far slices' response ports, whose budgets count
   from a register that the tree clocks about 90 ps after their capture flops (derated) at SS.
-  The ECO now reads its constraints after its extraction, as sign-off does, and the top's global
-  route repairs setup again after its repeaters (flow only, not yet laid out).
+  The ECO now reads its constraints after its extraction, as sign-off does (flow only, not yet
+  laid out).
 - the model run of two slices with three requests a port, stopped unfinished (277 million states).
 
 ## Use
