@@ -19,10 +19,6 @@ SLICE_VIEW_DIR ?= build/bcd_slice
 SLICE_VIEWS := build/bcd_slice/bcd_slice.lef build/bcd_slice/bcd_slice_ss.lib build/bcd_slice/bcd_slice_tt.lib \
 	build/bcd_slice/bcd_slice_ff.lib build/bcd_slice/final.gds
 OPENROAD := openroad -no_init -threads 4 -exit
-# A DEF fragment of nets rewired by hand on a level's routed database (flow/scripts/wire_patch.tcl),
-# applied by its finish stage; empty by default. The README names each patch with its commit.
-WIRE_PATCH_bcd_slice ?=
-WIRE_PATCH_anatase_bcd ?=
 
 .PHONY: FORCE all test model synth floorplan pdn scan global_place resize detail_place place report abstract \
 	ci-flow check-targets clean-flow $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) \
@@ -46,7 +42,7 @@ endef
 define run_stage
 	@echo "$(1) $(2)"
 	@start=$$(date +%s); \
-	if LEVEL=$(1) OUT_DIR=build/$(1) SLICE_DIR=$(3) WIRE_PATCH=$(WIRE_PATCH_$(1)) $(OPENROAD) flow/scripts/$(2).tcl \
+	if LEVEL=$(1) OUT_DIR=build/$(1) SLICE_DIR=$(3) $(OPENROAD) flow/scripts/$(2).tcl \
 		> build/$(1)/$(2).log 2>&1; then \
 		echo "$(2) $$(( $$(date +%s) - start )) s" >> build/$(1)/runtimes.txt; \
 	else \
@@ -107,7 +103,7 @@ $(call stage_rules,$(1),cts,cts.odb,placed.odb,flow/scripts/corners.tcl $(wildca
 $(call stage_rules,$(1),global_route,global_route.odb,cts.odb,flow/scripts/corners.tcl flow/scripts/slew.tcl $(wildcard flow/$(1)/global_route_options.tcl flow/$(1)/global_route_clock.tcl flow/$(1)/global_route_hold.tcl),$(SLICE_VIEW_DIR))
 $(call stage_rules,$(1),detail_route,detail_route.odb,global_route.odb,flow/scripts/corners.tcl,$(SLICE_VIEW_DIR))
 $(call stage_rules,$(1),eco,eco.odb,detail_route.odb,flow/scripts/corners.tcl flow/scripts/extract.tcl flow/scripts/slew.tcl,$(SLICE_VIEW_DIR))
-$(call stage_rules,$(1),finish,final.odb,eco.odb,flow/scripts/corners.tcl flow/scripts/extract.tcl flow/scripts/flavour.tcl flow/scripts/wire_patch.tcl $(WIRE_PATCH_$(1)),$(SLICE_VIEW_DIR))
+$(call stage_rules,$(1),finish,final.odb,eco.odb,flow/scripts/corners.tcl flow/scripts/extract.tcl flow/scripts/flavour.tcl flow/scripts/wire_patch.tcl flow/scripts/check_region.tcl flow/scripts/route_one_net.sh flow/scripts/route_one_net.py flow/scripts/route_one_net.tcl,$(SLICE_VIEW_DIR))
 
 build/$(1)/final.gds: build/$(1)/final.odb flow/scripts/gds.sh $(if $(filter anatase_bcd,$(1)),$(SLICE_VIEWS))
 	@echo "$(1) gds"

@@ -421,23 +421,29 @@ being an east merge gate's enable whose path is all SLVT already. The slice meet
 database passes through unchanged. The stage then places fill of both threshold flavours and writes the hand-off
 database, DEF and netlists before it extracts the SPEF.
 
-A violation that the ECO's route leaves is mended by a wire patch, outside the build. R26's ECO
+A violation that the ECO's route leaves is mended by a wire patch in the finish stage. R26's ECO
 route ended at its 12-iteration cap with one M2 spacing marker: ``net33276``, a wire repeater's
 net in the channel west of ``g_slice[5]``, jogged on M2 13 nm from the slice abstract's full-area
 M2 obstruction (sign-off's routing check failed on it; the slice's GDS has no metal within 0.3 um
 there, so its drc did not). A detailed route of the routed database, with the net's wire removed,
 reroutes every net in each window of its first pass (87 violations at 10% of it) and stopped on a
 pin without access points after 7 minutes, in the default and the incremental rip-up modes alike.
-``flow/scripts/route_one_net.sh`` therefore copies the routed database, turns every wire within
-10 um of the net's guides into an obstruction, removes every other signal net, routes the one net
-on its guides (2 minutes, no violation) and writes its wiring as a DEF fragment. Held as special
-wiring instead of obstructions, the other nets made the router's teardown stop on a double free.
-``flow/scripts/wire_patch.tcl`` replaces the wire of each net in the fragment and stops unless the
-net has exactly the connections that the fragment lists; given a fragment with one pin changed,
-it stopped. The finish stage applies the fragment that ``WIRE_PATCH_<level>`` names (empty by
-default). On R26's ECO database the router's own check over the net's region (``drt::check_drc``,
-105 markers of other nets in both databases, which sign-off's routing check does not count) lost
-the one marker and gained none, and reading the fragment back wrote the same DEF.
+For each net that a marker of the ECO's route report names, the finish stage therefore writes its
+database, and ``flow/scripts/route_one_net.sh`` copies it, turns every wire within 10 um of the
+net's guides into an obstruction, removes every other signal net, routes the one net on its
+guides (2 minutes for ``net33276``, no violation) and writes its wiring as a DEF fragment under
+the build folder. Held as special wiring instead of obstructions, the other nets made the
+router's teardown stop on a double free. ``flow/scripts/wire_patch.tcl`` replaces the net's wire
+with the fragment's and stops unless the net has exactly the connections that the fragment lists
+(given a fragment with one pin changed, it stopped). The stage then stops unless the router's own
+checker (``drt::check_drc``) over the net's guides reads none of the net's markers and no marker
+that it did not read before. The checker runs on a written copy in a session of its own
+(``flow/scripts/check_region.tcl``): run twice in the finish session, it read the patched
+database as it had loaded the unpatched one, 12 markers before and after with the net's own among
+them, and the stage stopped. That checker also reports about 105 corner-spacing, end-of-line and
+minimum-width markers of other nets round ``net33276``, in the patched and unpatched databases
+alike, which neither the router's report nor sign-off's routing check counts. The slice's ECO
+route left no marker, so its finish passes through unchanged.
 
 The slice's timing views come from ``write_timing_model``, one corner a session, and
 ``views.tcl`` corrects what the model leaves out. On R10's databases the top on the old views read

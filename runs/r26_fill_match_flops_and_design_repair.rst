@@ -163,15 +163,20 @@ SS setup to -41.0 ps (TNS -480.3 ps, 57 endpoints).
 The one violation was an M2 spacing marker between ``net33276``, a wire repeater's net in the
 channel west of ``g_slice[5]``, and the slice abstract's full-area M2 obstruction, 13 nm at
 (172.218, 115.983) um. The slice's GDS has no metal within 0.3 um of that edge, and sign-off's drc
-passed it, but its routing check failed on it. The wire patch (726060c, ``doc/flow.rst``, Clock tree
-and routing) routed the net alone on its guides, with its jogs above the slice's north edge, in
-``flow/anatase_bcd/patches/r26_net33276.def``. The finish and GDS were run again with it::
+passed it, but its routing check failed on it. The wire patch (726060c; ``doc/flow.rst``, Clock
+tree and routing) routed the net alone on its guides, with its jogs above the slice's north edge,
+and the finish and GDS were run again with its fragment::
 
     make -o build/bcd_slice/final.odb WIRE_PATCH_anatase_bcd=flow/anatase_bcd/patches/r26_net33276.def gds-anatase_bcd
 
+The signed-off databases come from that run at 726060c. The finish stage now finds and rewires
+such nets itself from the ECO's route report and keeps the fragment in the build folder; run on
+R26's ECO database in a scratch folder, it wrote the same fragment and a byte-identical
+``final.odb`` (the router's checker over the net's guides: 12 markers before, 11 after).
+
 The ``-o`` keeps the signed-off slice: its ECO and finish stages read scripts that changed after
-R25 only where no patch is given (``slew.tcl`` where a repeater's name is taken, ``finish.tcl``
-for the patch), and its final database, views and GDS are byte-identical to R25's.
+R25 only where a repeater's name is taken (``slew.tcl``) or a marker is left (``finish.tcl``),
+and its final database, views and GDS are byte-identical to R25's.
 
 Sign-off
 --------

@@ -6,13 +6,13 @@ read_db $out_dir/eco.odb
 set_wires
 
 # WIRE PATCH
-# A net that the ECO's route left against a rule is routed again on its own, by hand and outside
-# the build (flow/scripts/route_one_net.sh), and make's WIRE_PATCH_<level> names the fragment with
-# its new wiring. The flavour choice below still reads the unpatched database and its extraction.
-if {[info exists ::env(WIRE_PATCH)] && $::env(WIRE_PATCH) ne ""} {
-  source [file join [file dirname [info script]] wire_patch.tcl]
-  apply_wire_patch $::env(WIRE_PATCH)
-}
+# A net that the ECO's route leaves against a rule is routed again on its own: route_one_net.sh
+# routes it on its guides against the other wires as obstructions and writes its wiring as a DEF
+# fragment under the build folder, which wire_patch.tcl applies. Each net is routed on the
+# database as patched so far. The flavour choice below still reads the unpatched database and its
+# extraction.
+source [file join [file dirname [info script]] wire_patch.tcl]
+puts "finish: [repair_marked_nets $out_dir/eco_drc.rpt] nets rewired from the ECO's violations"
 
 # SETUP BY THRESHOLD FLAVOUR
 # The ECO routes every net again, and at the top that took SS setup from the repaired +13.5 ps to

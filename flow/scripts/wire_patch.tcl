@@ -1,7 +1,9 @@
 # Replaces the wires of the nets in a DEF NETS fragment on the routed database. Each net must
 # exist with exactly the connections that the fragment lists; its old wire is destroyed and the
 # fragment's paths, vias and patches are written in its place. The fragment is made by
-# flow/scripts/route_one_net.sh on the database that the patch is for.
+# flow/scripts/route_one_net.sh on the database that the patch is for (repair_marked_nets below).
+set ::wire_patch_dir [file dirname [info script]]
+
 proc apply_wire_patch {file} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -84,4 +86,83 @@ proc apply_wire_patch {file} {
     error "wire_patch: no net in $file"
   }
   return $patched
+}
+
+# The markers in a region of a database, as the router's own checker reads them. The check runs
+# in a session of its own: within the finish session, the check after a patch read the same
+# markers as the check before it, the patched net's among them.
+proc region_markers {odb box file} {
+  exec env CHECK_ODB=$odb CHECK_BOX=$box CHECK_REPORT=$file openroad -no_init -threads 8 -exit \
+    [file join $::wire_patch_dir check_region.tcl] > $file.log 2>@1
+  set handle [open $file]
+  set markers [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*} [read $handle]]
+  close $handle
+  return $markers
+}
+
+# Rewires each net that a marker of the detailed router's report names, one at a time, and stops
+# unless the net's markers are gone and no new marker stands in the region round its wire.
+proc repair_marked_nets {report} {
+  global level out_dir
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+    set name [string map {\\ ""} $name]
+    if {[lsearch -exact $nets $name] < 0} {
+      lappend nets $name
+    }
+  }
+  if {[regexp -all {violation type} $text] > 0 && [llength $nets] == 0} {
+    error "wire_patch: the markers in $report name no net"
+  }
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "wire_patch: no net $name in the database"
+    }
+    set box {}
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      set box [expr {$box eq "" ? [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] :
+        [list [expr {min([lindex $box 0], [$rect xMin])}] [expr {min([lindex $box 1], [$rect yMin])}] \
+          [expr {max([lindex $box 2], [$rect xMax])}] [expr {max([lindex $box 3], [$rect yMax])}]]}]
+    }
+    if {$box eq ""} {
+      error "wire_patch: $name has no guides to route on"
+    }
+    set input $out_dir/wire_patch_in.odb
+    write_db $input
+    set before [region_markers $input $box $out_dir/wire_patch_before.rpt]
+    set own 0
+    foreach marker $before {
+      foreach {-> other} [regexp -all -inline {net:(\S+)} $marker] {
+        if {[string map {\\ ""} $other] eq $name} {
+          incr own
+          break
+        }
+      }
+    }
+    set fragment $out_dir/wire_patch_$count.def
+    exec flow/scripts/route_one_net.sh $level $name $input $fragment >@stdout 2>@1
+    apply_wire_patch $fragment
+    set output $out_dir/wire_patch_out.odb
+    write_db $output
+    set after [region_markers $output $box $out_dir/wire_patch_after.rpt]
+    foreach marker $after {
+      if {[lsearch -exact $before $marker] < 0} {
+        error "wire_patch: a new marker round $name: $marker"
+      }
+    }
+    if {$own == 0 || [llength $after] > [llength $before] - $own} {
+      error "wire_patch: $name: [llength $before] markers in its region before, [llength $after] after, $own of its own"
+    }
+    puts "wire_patch: $name: [llength $before] markers in its region before, [llength $after] after"
+    file delete $input $output
+    incr count
+  }
+  return $count
 }

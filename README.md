@@ -30,10 +30,8 @@ specification, Wrappers) from R25 on, and by 10% before.
 
 The slice's `signoff run --record` gives SIGNOFF PASS with 28 checks on this RTL (R25's layout,
 run again in R26). The top's `signoff run --record` on R26 gives SIGNOFF OPEN: 28 checks pass and
-setup at SS misses by 45.7 ps, under its row in `signoff/pending`. R26's finish takes one net's
-wiring from a patch, `make -o build/bcd_slice/final.odb
-WIRE_PATCH_anatase_bcd=flow/anatase_bcd/patches/r26_net33276.def gds-anatase_bcd`, which runs at
-commit 726060c (R26 record).
+setup at SS misses by 45.7 ps, under its row in `signoff/pending`. R26's finish rewires one net that the
+ECO's route left against a spacing rule, routed alone on its guides (R26 record).
 
 Bench figures are from the testbench at this commit (`tests/run_bench.sh`, twelve runs).
 
